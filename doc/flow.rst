@@ -1018,11 +1018,24 @@ account itself:
    more than 10 ps early gets delay buffers (LVT BUFx2, about 17.5 ps each at
    SS) in front of its gate. A late group's gate is moved up the tree
    builder's own chain of delay buffers, to the net that arrives earlier by
-   about its excess.
-5. The branch that arrives early, here the top's tree, gets delay buffers at
+   about its excess, and is fed from there through a new clock buffer
+   (BUFx12) shared by at most eight such gates, grouped by place. The
+   buffer's delay, taken as 25 ps at SS, is counted when the net is chosen.
+   In run 009 the moved gates were hung on the upstream net itself: 32 of
+   them loaded one delay buffer of the builder to 99 fF, its output slew
+   reached 123 ps, and the groups below it became the late end of the top's
+   window (600 to 627 ps at SS after global route, against a bulk at 530 to
+   580 ps).
+5. A leaf net of the register tree whose loads are all registers, and whose
+   registers arrive on average more than 20 ps (plus the 10 ps tolerance)
+   ahead of the top's mean, gets delay buffers ahead of its loads. In run
+   009, 21 registers on three such nets near the root (the crossings'
+   destination side, tile_busy, parts of the dispatcher) were the early end
+   of the window, about 35 ps ahead of the mean.
+6. The branch that arrives early, here the top's tree, gets delay buffers at
    the port until the mean latency of the top's registers is within 10 ps of
    the tile pins' mean arrival plus the tile's mean insertion, at SS.
-6. Each bank gets a clock buffer at its clock pin, fed from the nearest net
+7. Each bank gets a clock buffer at its clock pin, fed from the nearest net
    of the ungated tree, and delay buffers until it is clocked 20 ps ahead of
    the top's mean, so that its inputs need fewer hold buffers.
 

@@ -13,6 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 # ROUTING LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # BANK AND TILE GATE CLOCK PINS
 # The tree builder would put the banks and the tile gates on its macro tree,
@@ -192,8 +193,13 @@ foreach round {1 2} {
 }
 
 # A late gate is moved up its chain of clock buffers, to the net that
-# arrives earlier by about its excess.
+# arrives earlier by about its excess, and fed from there by a clock buffer
+# of its own group. Hung on the upstream net directly, 32 gates loaded one
+# net to 99 fF and made it 50 ps slower at the slew of 123 ps (run 009).
+# Gates that move to one net are grouped by place, a buffer to each group,
+# and the buffer's delay is counted in the choice of the net.
 estimate_parasitics -placement
+set moves {}
 foreach {gate excess} $late {
   set clock_pin [$gate findITerm CLK]
   set own [lindex [dict get [clock_arrivals [list [get_pins [$gate getName]/CLK]]] slow] 0]
@@ -203,21 +209,103 @@ foreach {gate excess} $late {
     set buffer [[$net getFirstOutput] getInst]
     if {![get_property [get_lib_cells -of_objects [get_cells [$buffer getName]]] is_buffer]} break
     set upstream [lindex [dict get [clock_arrivals [list [get_pins [$buffer getName]/A]]] slow] 0]
-    if {$own - $upstream > $excess + $delay_tolerance} break
+    if {$own - $upstream - $regroup_delay > $excess + $delay_tolerance} break
     set chosen [[$buffer findITerm A] getNet]
     set net $chosen
   }
   if {$chosen ne {}} {
-    $clock_pin disconnect
-    $clock_pin connect $chosen
-    incr moved
+    dict lappend moves $chosen $clock_pin
+  }
+}
+proc by_x {a b} {
+  return [expr {[[$a getBBox] xCenter] - [[$b getBBox] xCenter]}]
+}
+set moved 0
+set regrouped 0
+dict for {net pins} $moves {
+  set pins [lsort -command by_x $pins]
+  for {set first 0} {$first < [llength $pins]} {incr first $regroup_size} {
+    set group [lrange $pins $first [expr {$first + $regroup_size - 1}]]
+    lassign [centre $group] x y
+    foreach pin $group {
+      $pin disconnect
+    }
+    set output [clock_buffer gate_regroup_$regrouped $net $x $y]
+    foreach pin $group {
+      $pin connect $output
+      incr moved
+    }
+    incr regrouped
   }
 }
 estimate_parasitics -placement
 set after [group_means $groups]
-puts [format "gate groups: %d gates, group means %.1f to %.1f ps at SS before, %.1f to %.1f after, %d delay buffers added, %d late gates moved up their chains" \
+puts [format "gate groups: %d gates, group means %.1f to %.1f ps at SS before, %.1f to %.1f after, %d delay buffers added, %d late gates moved up their chains behind %d clock buffers" \
   [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
-  [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]] $added $moved]
+  [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]] $added $moved $regrouped]
+
+# Each step is one delay buffer in front of the given pins. The loop stops
+# within the tolerance, or where the next step would overshoot by more than
+# it gains. The first step also unloads the port, so it is not taken as the
+# size of a step.
+proc delay_to_target {prefix loads location measure} {
+  set remaining [{*}$measure]
+  set step 0.0
+  set count 0
+  puts [format "%s: %.1f ps short at SS" $prefix $remaining]
+  while {$remaining > $::delay_tolerance && ($count < 2 || $remaining > $step / 2) && $count < 40} {
+    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $loads] -location $location \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
+    incr count
+    estimate_parasitics -placement
+    set next [{*}$measure]
+    set step [expr {$remaining - $next}]
+    set remaining $next
+    puts [format "%s: %d delay buffers, %.1f ps short at SS" $prefix $count $remaining]
+  }
+  return $count
+}
+
+# EARLY LEAVES
+# Some leaf nets of the register tree drive a few registers near the root
+# and arrive ahead of the rest: in run 009, 21 registers on three such nets
+# came about 35 ps before the top's mean at SS. A leaf net whose loads are
+# all registers, and whose mean arrival is ahead of the top's mean by more
+# than the leaf allowance, gets delay buffers ahead of its loads.
+estimate_parasitics -placement
+set register_pins [top_register_pins dec_clk]
+set top_mean [mean [dict get [clock_arrivals $register_pins] slow]]
+set register_names {}
+foreach pin $register_pins {
+  dict set register_names [get_full_name $pin] $pin
+}
+proc leaf_shortfall {loads} {
+  return [expr {$::top_mean - $::leaf_allowance - [mean [dict get [clock_arrivals [get_pins $loads]] slow]]}]
+}
+set delayed_leaves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  set iterms {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![dict exists $register_names $name]} {
+      set leaf 0
+      break
+    }
+    lappend loads [dict get $register_names $name]
+    lappend iterms $iterm
+  }
+  if {!$leaf || ![llength $loads] || [leaf_shortfall $loads] <= $delay_tolerance} continue
+  lassign [centre $iterms] x y
+  delay_to_target leaf_delay_$delayed_leaves $loads [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    [list leaf_shortfall $loads]
+  incr delayed_leaves
+}
+puts "early leaves: $delayed_leaves leaf nets delayed"
 
 # TILE ALIGNMENT
 # A tile's registers are clocked the tile's own insertion delay after its
@@ -252,28 +340,6 @@ foreach iterm [$clock_port_net getITerms] {
   }
 }
 puts "tile alignment: the dec_clk port drives [join $top_roots {, }] besides the tile trunk"
-
-# Each step is one delay buffer in front of the given pins. The loop stops
-# within the tolerance, or where the next step would overshoot by more than
-# it gains. The first step also unloads the port, so it is not taken as the
-# size of a step.
-proc delay_to_target {prefix loads location measure} {
-  set remaining [{*}$measure]
-  set step 0.0
-  set count 0
-  puts [format "%s: %.1f ps short at SS" $prefix $remaining]
-  while {$remaining > $::delay_tolerance && ($count < 2 || $remaining > $step / 2) && $count < 40} {
-    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $loads] -location $location \
-      -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
-    incr count
-    estimate_parasitics -placement
-    set next [{*}$measure]
-    set step [expr {$remaining - $next}]
-    set remaining $next
-    puts [format "%s: %d delay buffers, %.1f ps short at SS" $prefix $count $remaining]
-  }
-  return $count
-}
 
 set root_location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMax]) / $dbu + 2}]]
 if {[arrival_difference] > 0} {

@@ -10,6 +10,7 @@ read_design $build/4_1_global.odb
 # ROUTING LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # REPAIR AND LEGALIZATION
 # The SDC holds scan_en at 0, and repair leaves a constant net alone. The

@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 puts "checks: [llength $macros] macros legal"
 
 # GLOBAL PLACEMENT
+set_placement_padding -global -left $cell_padding -right $cell_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS

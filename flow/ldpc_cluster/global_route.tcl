@@ -12,6 +12,7 @@ read_design $build/5_cts.odb
 # ROUTING LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops with an error on any overflow.

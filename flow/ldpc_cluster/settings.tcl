@@ -32,6 +32,10 @@ set mesh_pitch 10.0              ;# um between straps of one rail on M7 to M9
 
 # PLACEMENT
 set place_density 0.60
+# Sites kept free on each side of a cell in placement and in every
+# legalization. Without it, the detailed router's first pass of run 009 left
+# most of its markers on M2 and M3 among the dense cells by the banks.
+set cell_padding 1
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
@@ -52,6 +56,9 @@ set delay_buffer BUFx2_ASAP7_75t_L     ;# delay steps that line up tiles, gate g
 set delay_tolerance 10           ;# ps left after the delay steps, about half a step at SS
 set delay_step 17.5              ;# ps of one delay buffer at SS, in a chain
 set bank_clock_margin 20         ;# ps by which a bank is clocked ahead of the top's registers
+set regroup_size 8               ;# late clock gates behind one new clock buffer
+set regroup_delay 25             ;# ps of that buffer at SS, counted when a late gate moves up
+set leaf_allowance 20            ;# ps by which a leaf net's registers may lead the top's mean
 set tile_clock_pin dec_clk
 set bank_clock_pin clk
 set setup_margin 10              ;# ps
