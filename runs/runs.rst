@@ -144,3 +144,14 @@ review or a failing test, named in its commit.
      - 170 after pass 3
      - \-
      - 011_tile_eco_final_stage.rst
+   * - 012
+     - 54c6959 scripts, 1ab7996 RTL
+     - tile
+     - ECO as the final stage, routed, views and whole sign-off
+     - +9.8
+     - 0
+     - +12.8 (FF)
+     - \-
+     - 0
+     - 4433.9
+     - 012_tile_eco_routed.rst

@@ -7,12 +7,13 @@ the tile clock gates. Each tile decodes one 256-bit frame of a quasi-cyclic
 LDPC code (length 256, 48 checks, column weight 3, row weight 16) in at most
 32 cycles. The cluster takes 64 channel values a cycle on a valid/ready input,
 dispatches frames round-robin and releases the decisions in order on a 64-bit
-output. The design is not signed off yet: see Status.
+output. The tile is signed off (SIGNOFF PASS, run 012); the cluster is not
+yet: see Status.
 
 ![Routed tile](doc/images/tile_routed.png)
 
-*The routed tile, 91.5 um square, pins on its south edge (run 003). The placed
-cluster of run 009 is in `doc/images/cluster_placed.png`.*
+*The routed tile after its ECO, 91.5 um square, pins on its south edge (run
+012). The placed cluster of run 013 is in `doc/images/cluster_placed.png`.*
 
 ## Targets and results
 
@@ -23,14 +24,14 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| dec_clk, tile | 1.0 GHz | sign-off: setup -6.8 ps at SS (3 endpoints), hold +1.2 ps at FF | 010 |
+| dec_clk, tile | 1.0 GHz | sign-off PASS: setup +9.8 ps at SS, hold +12.8 ps at FF | 012 |
 | dec_clk, cluster | 1.0 GHz | global route: setup -11.7 ps at SS (1 endpoint), hold +1.4 ps at FF | 009 |
-| tile outline | square, 50% | 91.53 um square, 50.8% placed, 53.0% routed | 002, 003 |
+| tile outline | square, 50% | 91.53 um square, 50.8% placed, 53.3% after the ECO | 002, 012 |
 | cluster outline | rows of four tiles, channels at most 10 um | 408.2 x 244.6 um die, 9.99 um channels | 004 |
 | tile cells | about 25,000 | 31,892 synthesized (28,959 logic) | 003 |
 | top cells | about 12,000 | 13,117 synthesized | 009 |
 | throughput | 63.9 values a cycle (limit) | 56.89 (one buffer a tile; open) | bench |
-| skew in a tile | 80 ps | 52.2 ps at SS (flow report); 54.8 ps at SS, 41.1 ps at FF (own check, flat, on the clock tree of run 007) | 003, 007 |
+| skew in a tile | 80 ps | 52.5 ps at SS, 38.6 ps at FF (flow report); 54.8 ps at SS, 41.1 ps at FF (own check, flat, on the clock tree of run 007) | 012, 007 |
 | skew across the cluster | 100 ps | 123.1 ps at SS, 77.6 ps at FF after global route (flow report; open) | 009 |
 | idle power | at most 15% of full load | not measured on the routed cluster (open) | - |
 | quarter-load power | at most 40% of full load | not measured on the routed cluster (open) | - |
@@ -38,8 +39,8 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 | SRAM enables in idle | none | none in 600 idle cycles (RTL bench and placed-cluster netlist) | bench |
 | static IR drop | 3% per rail at 1.25 x peak, tile plus top | tile passes sign-off ir; the sum is not measured on the routed cluster (open) | 010 |
 | SLVT share | at most 25% | 0% (no SLVT cell is used) | 003, 009 |
-| tile DRC and LVS | clean | clean (drc and lvs pass) | 010 |
-| tile power, its own workload | - | 7.09 mW (sign-off power) | 010 |
+| tile DRC and LVS | clean | clean (drc and lvs pass) | 012 |
+| tile power, its own workload | - | 7.11 mW (sign-off power) | 012 |
 
 ## Status
 
@@ -55,8 +56,9 @@ Closed:
   97.9%) and mutants (cluster 29 of 30 and 19 of 20, tile 30 of 30 and
   20 of 20) in CI. The cluster's two survivors are explained in
   `doc/verification.rst`.
-- The tile has a whole sign-off run with a recorded verdict (run 010): FAIL
-  on slack and electrical only, both in `signoff/pending`.
+- The tile is signed off: `signoff run signoff/ldpc_tile.toml` gave SIGNOFF
+  PASS on the routed tile after its ECO stage (run 012, recorded in
+  `runs/signoff.csv`), with setup +9.8 ps at SS and hold +12.8 ps at FF.
 
 Open, with the reason (`signoff/pending` carries the sign-off items, and
 under `own:` the misses of our own targets):
@@ -67,10 +69,6 @@ under `own:` the misses of our own targets):
   the fourth pass (561 markers), at 20 to 27 minutes a pass. So the cluster
   has no GDS and no whole sign-off run, and flat timing, the power ratios and
   the summed IR drop are not measured.
-- The tile's setup miss (-6.8 ps) and nine scan_en slew misses stand, since
-  the ECO stage that repairs them has not finished a route yet (runs 005,
-  006 and 011; sign-off in run 010). Its hold margin at FF (+1.2 ps) is
-  below the 4 to 6 ps that flat timing costs.
 - Skew across the cluster is 123 ps at SS after global route, against
   100 ps.
 - Throughput is 56.89 values a cycle against the limit of 63.9. The sizing
