@@ -557,18 +557,21 @@ when the check then fails on exactly one target, the pin sides:
 Open items
 ----------
 
-- The routed tile misses setup at SS by 6.8 ps (TNS -10.2 ps) in the flow's
-  extracted timing, on the update path from the syndrome registers, and hold
-  at FF ends at +3.6 ps, below the 10 ps margin that the flat timing of the
-  cluster needs. A trial that let repair size the SDFH flops from the clock
-  tree on raised setup at the clock tree from +5.7 to +11.0 ps but read
-  +2.3 ps at global route, against +2.9 ps without it, so it is not in the
-  flow. The ECO stage is meant to close both, but it has not yet completed a
-  run: two runs stopped in the router (DRT-1231, run 005 and the run after
-  it) and one was killed when the machine ran out of memory.
+- Before its ECO, the routed tile missed setup at SS by 6.8 ps (TNS
+  -10.2 ps) in the flow's extracted timing, on the update path from the
+  syndrome registers, and hold at FF ended at +3.6 ps. A trial that let
+  repair size the SDFH flops from the clock tree on raised setup at the
+  clock tree from +5.7 to +11.0 ps but read +2.3 ps at global route, against
+  +2.9 ps without it, so it is not in the flow. The ECO stage closes both: in
+  run 012 its route finished with no marker, the flow read +9.8 ps of setup
+  at SS and +14.0 ps of hold at FF, and the tile's sign-off passed. Earlier
+  runs of the stage stopped in the router (DRT-1231, runs 005 and 006), were
+  killed when the machine ran out of memory, or ended with their process
+  (run 011).
 - The ECO reroutes the nets of one named flop (``u_result.res_data[26]``)
-  whose SI pin lost its access point in every earlier run. Why it lost access
-  is not known, and a rebuilt ``6_route.odb`` may lose access elsewhere.
+  whose SI pin lost its access point in the runs before the name was listed.
+  Why it lost access is not known, and a rebuilt ``6_route.odb`` may lose
+  access elsewhere.
 - Skew inside the tile is 52 ps at SS after routing, over the aim of about
   40 ps and within the limit of 80 ps.
 - The abstract LEF lists the implant layers (LVTN, LVTP) among its
@@ -576,8 +579,9 @@ Open items
 - A change to the tile's settings reruns every stage from synthesis, because
   each stage reads them.
 - The flow-only multicycle on scan_en rests on the scan protocol. The scan
-  shift simulation should assert that scan_en changes at least 10 ns before
-  the next dec_clk edge.
+  shift bench (``tests/gls/ldpc_scan_tb.sv``) fails a run in which a clock
+  edge comes within 10 ns of a scan_en change; it asserts the protocol of
+  that bench only, not of a tester.
 - Repair builds the scan_en fanout as a chain of about a dozen buffers,
   which reach the last SE pin 1.2 ns after the port in the placed tile. That
   is harmless at the shift period but is not a tree.
@@ -1074,10 +1078,38 @@ markers to ``reports/route_drc.rpt``, counts them in ``reports/route.txt``,
 writes the database before extraction, and times the report on a SPEF
 extracted with the platform's rules and read back for each corner.
 
+ECO
+---
+
+``flow/ldpc_cluster/eco.tcl`` (``make cluster-eco``) works on
+``6_route.odb`` with the parasitics that the route stage extracted, read at
+both corners, as the tile's ECO does:
+
+1. The branch that arrives early, the top's tree or the tile trunk, gets
+   delay buffers at the dec_clk port until the mean latency of the top's
+   registers is within 10 ps of the tiles' at SS, now measured on routed
+   parasitics. The tree was lined up on placement and global-route
+   estimates, and the extracted top clock wires are faster: in run 013 the
+   top's mean came 35 ps ahead of the tiles' after routing, where it had
+   been 6.8 ps behind at global route, and the skew across the cluster rose
+   from 82.6 to 109.5 ps at SS. A net that a buffer splits loses its
+   extracted parasitics and counts as a wire without load, which holds for
+   buffers that stand by the port.
+2. Setup is repaired with a 10 ps margin, and hold with a 10 ps margin with
+   the scan_en case lifted, so that shift paths are repaired too. After the
+   route of run 013, four shift paths (QN to SI) missed hold at FF by up to
+   2.4 ps.
+3. Cells that the ECO left alone are locked, the new ones are legalized with
+   the cell padding, every net on a new or moved cell loses its wiring, and
+   those nets are routed globally and in detail again.
+
+It writes ``6_eco.odb`` and reports in ``reports/eco.txt``, from parasitics
+extracted once more, with the router's markers.
+
 Finish
 ------
 
-``flow/ldpc_cluster/finish.tcl`` fills the rows as the tile does, connects
+``flow/ldpc_cluster/finish.tcl`` reads ``6_eco.odb``, fills the rows as the tile does, connects
 the supply pins of the new cells, checks placement, and checks both grids
 without terminals, since the grid is fed at the bumps. It writes
 ``final.odb``, ``final.def``, ``final.v`` without fill and tap cells, and the

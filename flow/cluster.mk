@@ -18,7 +18,7 @@ CLUSTER_STAMPS := $(CLUSTER_BUILD)/stamps
 CLUSTER_ORFS := $(CLUSTER_BUILD)/orfs
 CLUSTER_SDC := constraints/ldpc_cluster.sdc
 CLUSTER_SETTINGS := flow/ldpc_cluster/settings.tcl
-CLUSTER_COMMON := $(CLUSTER_SETTINGS) flow/common/load.tcl flow/common/report.tcl flow/cluster.mk \
+CLUSTER_COMMON := $(CLUSTER_SETTINGS) flow/common/load.tcl flow/common/report.tcl \
   $(CLUSTER_SDC) $(CLUSTER_TILE_LIB)
 CLUSTER_STAGE := SETTINGS=$(CLUSTER_SETTINGS) BUILD_DIR=$(CLUSTER_BUILD) \
   CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) \
@@ -26,6 +26,8 @@ CLUSTER_STAGE := SETTINGS=$(CLUSTER_SETTINGS) BUILD_DIR=$(CLUSTER_BUILD) \
 
 # A stage depends on the hashes of its inputs, each kept in a stamp that is
 # rewritten only when the hash changes, so that a new date alone reruns nothing.
+# This file is an input only of synthesis, whose recipe passes settings on the
+# command line, so that a new target here reruns no later stage.
 cluster_stamps = $(patsubst %,$(CLUSTER_STAMPS)/%.sha256,$(1))
 
 $(CLUSTER_STAMPS)/%.sha256: % cluster-force
@@ -103,7 +105,7 @@ CLUSTER_ROUTE_COMMON := $(CLUSTER_COMMON) $(CLUSTER_TILE_FAST_LIB) flow/common/c
   flow/ldpc_cluster/macros.tcl flow/ldpc_cluster/clock_report.tcl
 CLUSTER_ROUTE_STAGE := CLUSTER_TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) $(CLUSTER_STAGE)
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-final
 
 cluster-cts: $(CLUSTER_BUILD)/5_cts.odb
 
@@ -124,6 +126,18 @@ $(CLUSTER_BUILD)/6_route.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_1_grt.odb
     $(CLUSTER_ROUTE_COMMON))
 	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/detail_route.log flow/ldpc_cluster/detail_route.tcl
 
+# ECO
+# On the routed database and its extracted parasitics: the tiles lined up
+# with the top's registers again, setup and hold repaired, the new cells
+# legalized and their nets routed again.
+cluster-eco: $(CLUSTER_BUILD)/6_eco.odb
+
+$(CLUSTER_BUILD)/6_eco.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef \
+    flow/ldpc_cluster/eco.tcl $(CLUSTER_ROUTE_COMMON))
+	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/eco.log flow/ldpc_cluster/eco.tcl
+
+$(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb ;
+
 # FINISH
 # Fill, the final database with its DEF, netlist and SPEF, the GDS with the
 # tile's layout and a picture of the routed cluster. The kit ships no layout
@@ -134,7 +148,7 @@ CLUSTER_VT := R L
 
 cluster-final: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/reports/final.png
 
-$(CLUSTER_BUILD)/final.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb flow/ldpc_cluster/finish.tcl \
+$(CLUSTER_BUILD)/final.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_eco.odb flow/ldpc_cluster/finish.tcl \
     $(CLUSTER_ROUTE_COMMON))
 	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/finish.log flow/ldpc_cluster/finish.tcl
 
