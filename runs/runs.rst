@@ -155,3 +155,14 @@ review or a failing test, named in its commit.
      - 0
      - 4433.9
      - 012_tile_eco_routed.rst
+   * - 013
+     - 6419663 scripts, 1ab7996 RTL
+     - cluster
+     - detailed route, finish, GDS and whole sign-off (before the ECO)
+     - +8.4
+     - 0
+     - -2.4 (FF, 4 endpoints)
+     - 0
+     - 0
+     - 76,492 with macros
+     - 013_cluster_balanced_tree.rst
