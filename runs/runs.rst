@@ -166,3 +166,14 @@ review or a failing test, named in its commit.
      - 0
      - 76,492 with macros
      - 013_cluster_balanced_tree.rst
+   * - 014
+     - d9f269b
+     - cluster
+     - ECO stage, stopped in detailed route pass 3 (DRT-1231)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 951 after pass 2
+     - \-
+     - 014_cluster_eco_attempt.rst

@@ -207,12 +207,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router stopped on the SE pin of this flop in the first run of this
+# stage (DRT-1231, no access point, in its third pass, run 014), although
+# the ECO had not touched it. Its signal nets are routed again as well, as
+# the tile's ECO does for the flop that stopped its router.
+set changed_nets [dict size $touched]
+foreach name [list {g_bank\[0\].u_result_row.g_column\[2\].g_stage.stage_data\[24\]$_DFF_P_}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $added_cells cells added, $changed_cells resized or moved, [dict size $touched] nets rerouted"
+puts "eco: $added_cells cells added, $changed_cells resized or moved, [dict size $touched] nets rerouted, $changed_nets of them on changed cells"
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt

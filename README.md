@@ -7,13 +7,14 @@ the tile clock gates. Each tile decodes one 256-bit frame of a quasi-cyclic
 LDPC code (length 256, 48 checks, column weight 3, row weight 16) in at most
 32 cycles. The cluster takes 64 channel values a cycle on a valid/ready input,
 dispatches frames round-robin and releases the decisions in order on a 64-bit
-output. The tile is signed off (SIGNOFF PASS, run 012); the cluster is not
-yet: see Status.
+output. The tile is signed off (SIGNOFF PASS, run 012); the cluster is routed
+and has a whole sign-off run, not yet passed: see Status.
 
 ![Routed tile](doc/images/tile_routed.png)
 
 *The routed tile after its ECO, 91.5 um square, pins on its south edge (run
-012). The placed cluster of run 013 is in `doc/images/cluster_placed.png`.*
+012). The routed cluster of run 013 is in `doc/images/cluster_routed.png`,
+its placement in `doc/images/cluster_placed.png`.*
 
 ## Targets and results
 
@@ -25,14 +26,14 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | dec_clk, tile | 1.0 GHz | sign-off PASS: setup +9.8 ps at SS, hold +12.8 ps at FF | 012 |
-| dec_clk, cluster | 1.0 GHz | global route: setup -11.7 ps at SS (1 endpoint), hold +1.4 ps at FF | 009 |
+| dec_clk, cluster | 1.0 GHz | sign-off before the ECO: setup +8.4 ps at SS, hold -2.4 ps at FF (4 shift paths) | 013 |
 | tile outline | square, 50% | 91.53 um square, 50.8% placed, 53.3% after the ECO | 002, 012 |
 | cluster outline | rows of four tiles, channels at most 10 um | 408.2 x 244.6 um die, 9.99 um channels | 004 |
 | tile cells | about 25,000 | 31,892 synthesized (28,959 logic) | 003 |
-| top cells | about 12,000 | 13,117 synthesized | 009 |
+| top cells | about 12,000 | 13,107 synthesized (sign-off count) | 013 |
 | throughput | 63.9 values a cycle (limit) | 56.89 (one buffer a tile; open) | bench |
 | skew in a tile | 80 ps | 52.5 ps at SS, 38.6 ps at FF (flow report); 54.8 ps at SS, 41.1 ps at FF (own check, flat, on the clock tree of run 007) | 012, 007 |
-| skew across the cluster | 100 ps | 123.1 ps at SS, 77.6 ps at FF after global route (flow report; open) | 009 |
+| skew across the cluster | 100 ps | 84.6 ps at SS over the flat arrivals of all registers (own check, routed, before the ECO) | 013 |
 | idle power | at most 15% of full load | not measured on the routed cluster (open) | - |
 | quarter-load power | at most 40% of full load | not measured on the routed cluster (open) | - |
 | SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and placed-cluster netlist) | bench |
@@ -44,8 +45,8 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 
 ## Status
 
-The design is not signed off. RTL is frozen at commit 1ab7996: later RTL
-changes need a reason from a report, a review or a failing test.
+The tile is signed off; the cluster is not. RTL is frozen at commit 1ab7996:
+later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 
@@ -59,25 +60,26 @@ Closed:
 - The tile is signed off: `signoff run signoff/ldpc_tile.toml` gave SIGNOFF
   PASS on the routed tile after its ECO stage (run 012, recorded in
   `runs/signoff.csv`), with setup +9.8 ps at SS and hold +12.8 ps at FF.
+- The cluster is routed with no marker, streamed to GDS with the tiles'
+  layout, and has a whole, recorded sign-off run (run 013): 25 checks pass,
+  drc and lvs among them.
 
 Open, with the reason (`signoff/pending` carries the sign-off items, and
 under `own:` the misses of our own targets):
 
-- The cluster has no routed database yet. Run 009 met setup after the clock
-  tree (+5.2 ps at SS) and reached global route with no overflow (-11.7 ps on
-  one endpoint, hold +1.4 ps at FF), but its detailed route was stopped in
-  the fourth pass (561 markers), at 20 to 27 minutes a pass. So the cluster
-  has no GDS and no whole sign-off run, and flat timing, the power ratios and
-  the summed IR drop are not measured.
-- Skew across the cluster is 123 ps at SS after global route, against
-  100 ps.
+- The cluster's sign-off of run 013 fails on slack (hold -2.4 ps at FF on
+  four shift paths), clocks (19 clock sinks over 60 ps of slew at TT, the
+  worst 121.5 ps) and electrical (one output buffer's input at 0.378 ns
+  against 0.32 ns). The cluster's ECO stage (`flow/ldpc_cluster/eco.tcl`)
+  repairs these; its result is in Run 014 below when it has one.
 - Throughput is 56.89 values a cycle against the limit of 63.9. The sizing
   rule of the specification chose one buffer a tile, for which the
   requirements accept about 57; the limit assumes two or three buffers.
-- Our own checks and netlist simulations have run on the routed tile and on
-  the placed cluster only (`doc/checks.rst`, `doc/netlist_simulations.rst`).
-  Flat timing, the power ratios and the summed IR drop wait for the routed
-  cluster, and the power ratios for an activity dump that names every cell.
+- Our own checks ran on the routed cluster of run 013 before its ECO: skew
+  across the cluster 84.6 ps (flat), static drop 2.63% and 2.62% summed over
+  tile and top, SLVT and layout targets met, flat timing failing only on the
+  same hold paths. The IR figure used the activity of the placed netlist;
+  the power ratios wait for the final netlist's simulations.
 
 ## Checks of our own
 
