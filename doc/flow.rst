@@ -1104,12 +1104,17 @@ both corners, as the tile's ECO does:
    those nets are routed globally and in detail again.
 
 It writes ``6_eco.odb`` and reports in ``reports/eco.txt``, from parasitics
-extracted once more, with the router's markers.
+extracted once more, with the router's markers. In runs 014 and 015 its
+router stopped in the third pass on a pin that the ECO had not touched
+(DRT-1231: first the SE pin of a flop of a result row, whose nets the stage
+now routes again, then the D pin of a flop of the configuration crossing).
+Until the stage routes to the end, ``make cluster-eco`` runs it only when
+named, and finish reads ``6_route.odb``.
 
 Finish
 ------
 
-``flow/ldpc_cluster/finish.tcl`` reads ``6_eco.odb``, fills the rows as the tile does, connects
+``flow/ldpc_cluster/finish.tcl`` reads ``6_route.odb``, fills the rows as the tile does, connects
 the supply pins of the new cells, checks placement, and checks both grids
 without terminals, since the grid is fed at the bumps. It writes
 ``final.odb``, ``final.def``, ``final.v`` without fill and tap cells, and the

@@ -140,57 +140,47 @@ sequential, combinational and clock groups, without the SRAM macros.
 Results
 =======
 
-The figures below come from ``make -f flow/gls.mk`` runs of each target on
-the tile's routed netlist before its ECO (``final.v`` of the tile's last
-routed build, SHA-256 c419f766...) and the cluster's placed database
-(``4_place.odb``, SHA-256 f5778957...). The cluster had no routed database
-or SPEF yet. Times are wall-clock on a shared machine, with the build's
-thread count in brackets.
+The figures below come from ``make -j4 own-sims THREADS=3`` on the tile's
+routed netlist after its ECO (run 012, ``final.v``, SHA-256 07524cec...) and
+the routed cluster of run 013 before its ECO (``final.odb``, SHA-256
+470c2732..., with its ``final.spef``). The build times of this run were not
+kept; those of the earlier run on the placed cluster were 9.0 minutes for
+the cluster's scan bench and 24 minutes for its bench on 4 and 1 threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 22 78
 
    * - Run
      - Result
-     - Time
    * - scan, tile
      - PASS from both starts. Chain 0 has 1,311 flops and inverts, chain 1 has
-       1,310 and does not. 1,823 shift cycles, 513 and 514 bits compared.
-     - build 68 s (4), run 0.05 s a start
+       1,310 and does not. 513 and 514 bits compared.
    * - scan, cluster
      - PASS from both starts. Chains 0 to 15 as in the tile, 16 and 17 have
        1,973 flops each and invert, 18 has 200 and does not. 2,485 shift
        cycles, at least 513 bits compared on each chain.
-     - build 9.0 min (4), run 2.4 and 1.9 s
    * - scan fault cases
      - SE cut: chain 0 fails with 259 of 513 bits wrong, chain 1 passes. SI
        tied: the trace fails on chain 0. The target passes.
-     - 89 s (3)
    * - bench, cluster
      - BENCH PASS in all four runs. Idle: no enable of either bank in 600
        cycles. Quarter: 48 enabled cycles of 768 in each bank (6.25%).
-       Workload: 256 of 1,152 in each bank (22.2%), 56.89 values a cycle.
-       BIST: 31,584 accesses of each bank over the whole run.
-     - build 24 min (1), runs 3.3, 0.6, 0.6 and 0.7 s
+       Workload: 256 of 1,152 in each bank (22.2%). BIST: 31,584 accesses
+       of each bank. Runs of 2.1, 0.2, 0.2 and 0.4 s.
    * - SRAM fault case
-     - Bank 0 enabled in 600 of 600 idle cycles, bank 1 in none. The target
-       passes.
-     - 26 min (1)
+     - Bank 0 enabled in every idle cycle, bank 1 in none. The target passes.
    * - power ratios
-     - FAIL. Standard cells 92.76 mW at full load, 37.14 mW at quarter load
-       (40.0%) and 14.74 mW idle (15.9%), SRAMs 5.69 mW. The cluster has no
-       routed SPEF, so its top nets carry pin loads only. These figures come
-       from a dump without ``--trace-underscore`` (see below), in which only
-       178,344 of 1,040,397 pins were annotated, so they are not a measure of
-       the design.
-     - dumps 3 runs of about 1 s, OpenSTA 7.7 min
+     - FAIL. Standard cells 86.29 mW at full load, 43.49 mW at quarter load
+       (50.4%, at most 40%) and 26.22 mW idle (30.4%, at most 15%), SRAMs
+       5.69 mW. 991,432 pin activities came from the dumps and 63,034 pins
+       kept OpenSTA's default activity, the same in all three runs. Idle
+       power is 7.5 mW in registers, 11.1 mW in combinational cells (8.0 mW
+       of it switching) and 7.6 mW in the clock network. Where the idle
+       switching comes from was not traced in this session.
    * - power fault case
-     - The same OpenSTA script, run by hand on these dumps with the
-       workload's at half its toggle counts as idle: idle 53.37 mW, 57.5% of
-       full load, FAIL. The good case fails too, so this shows only that the
-       idle figure follows its activity file.
-     - OpenSTA 8.2 min
+     - The workload's activity at half its toggle counts, given as idle,
+       fails the idle ratio. The target passes.
 
 Not covered
 ===========
@@ -205,11 +195,10 @@ Not covered
 - Only the bench's BIST, idle, quarter and workload runs are repeated on the
   netlist here. The other eight runs on netlists are left to ``signoff``.
 - The first dump left out every name that begins with an underscore, which
-  is most cells and nets of both netlists. The tile's instances kept 7,206 of
-  their cells and the top none, so OpenSTA fell back on clock and default
-  activity for 83% of the pins, gated clocks included. ``--trace-underscore``
-  is now in the dump build. Its build (498 C++ files on 3 threads) did not
-  finish inside this session, so the ratios have not been measured with it.
+  is most cells and nets of both netlists; ``--trace-underscore`` in the dump
+  build cured it (991,432 pins annotated). 63,034 pins still take OpenSTA's
+  default activity. Which pins they are was not listed, so how much of the
+  idle figure they make is not known.
 - The SRAMs take the bench's model, and their power comes from the
   fakeram7_64x256 Liberty, whose figures are not silicon data. SRAM power is
   kept out of the ratios.

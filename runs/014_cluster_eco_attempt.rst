@@ -1,5 +1,5 @@
-Run 014: the cluster's ECO stage, stopped in its router (DRT-1231)
-=================================================================
+Runs 014 and 015: the cluster's ECO stage, stopped in its router (DRT-1231)
+==========================================================================
 
 ``make -f flow/cluster.mk cluster-eco THREADS=8`` ran
 ``flow/ldpc_cluster/eco.tcl`` on ``6_route.odb`` of run 013 and its
@@ -39,7 +39,7 @@ third pass it stopped:
 
 The ECO had not touched that flop, as in the tile's first ECO runs. The
 stage now removes the wiring of that flop's signal nets as well, as the
-tile's ECO does for its own flop; this has not been run. Another untouched
+tile's ECO does for its own flop (run 015, below). Another untouched
 pin may lose its access in the next run, and the route's slow convergence
 (951 markers after two passes, against 736 for the whole route of run 013)
 was not traced to its place, since the router writes its report only at the
@@ -47,3 +47,24 @@ end.
 
 Not run: the ECO's route to the end, finish and GDS after it, and a second
 whole sign-off of the cluster.
+
+Second run (run 015)
+--------------------
+
+``make -f flow/cluster.mk cluster-eco THREADS=6`` ran the stage again with
+that flop's nets rerouted (scripts of b7650d8), beside our own simulations
+and checks. It made the same edits (153 cells added, 9 resized or moved,
+303 nets rerouted, 299 of them on changed cells). The router's first two
+passes left 1,499 and 953 markers, and in the third pass it stopped on
+another pin that the ECO had not touched:
+
+::
+
+    [ERROR DRT-1231] Pin u_config_crossing.dest_data\[0\]$_SDFF_PP0_/D does not have access point
+
+So naming pins one run at a time does not close this. The next try should
+find the cause before the route: for example the pin access of cells next
+to the 38 sink buffers and the hold buffers, which stand among the locked
+cells with no padding of their own neighbours, or a route of every signal
+net from its guides, which the sign-off command's help (closing) reports as
+clean for a block. Neither was tried here.

@@ -177,3 +177,14 @@ review or a failing test, named in its commit.
      - 951 after pass 2
      - \-
      - 014_cluster_eco_attempt.rst
+   * - 015
+     - b7650d8
+     - cluster
+     - ECO stage again, stopped in detailed route pass 3 (DRT-1231 on another pin)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 953 after pass 2
+     - \-
+     - 014_cluster_eco_attempt.rst

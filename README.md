@@ -34,14 +34,16 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 | throughput | 63.9 values a cycle (limit) | 56.89 (one buffer a tile; open) | bench |
 | skew in a tile | 80 ps | 52.5 ps at SS, 38.6 ps at FF (flow report); 54.8 ps at SS, 41.1 ps at FF (own check, flat, on the clock tree of run 007) | 012, 007 |
 | skew across the cluster | 100 ps | 84.6 ps at SS over the flat arrivals of all registers (own check, routed, before the ECO) | 013 |
-| idle power | at most 15% of full load | not measured on the routed cluster (open) | - |
-| quarter-load power | at most 40% of full load | not measured on the routed cluster (open) | - |
-| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and placed-cluster netlist) | bench |
-| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and placed-cluster netlist) | bench |
-| static IR drop | 3% per rail at 1.25 x peak, tile plus top | tile passes sign-off ir; the sum is not measured on the routed cluster (open) | 010 |
+| idle power | at most 15% of full load | 30.4% (26.2 of 86.3 mW standard-cell power; open) | 013 |
+| quarter-load power | at most 40% of full load | 50.4% (43.5 mW; open) | 013 |
+| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 013 |
+| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and the routed cluster's netlist) | 013 |
+| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 2.63% on VDD, 2.62% on VSS (own check, the workload's activity from the routed netlist) | 013 |
 | SLVT share | at most 25% | 0% (no SLVT cell is used) | 003, 009 |
 | tile DRC and LVS | clean | clean (drc and lvs pass) | 012 |
 | tile power, its own workload | - | 7.11 mW (sign-off power) | 012 |
+| cluster power | - | 81.7 mW (sign-off power, each tile at its own 7.11 mW); 92.0 mW with the workload's netlist activity (own simulation, typical corner) | 013 |
+| cluster DRC and LVS | clean | clean (drc and lvs pass; the bank is a black box without layout) | 013 |
 
 ## Status
 
@@ -70,22 +72,29 @@ under `own:` the misses of our own targets):
 - The cluster's sign-off of run 013 fails on slack (hold -2.4 ps at FF on
   four shift paths), clocks (19 clock sinks over 60 ps of slew at TT, the
   worst 121.5 ps) and electrical (one output buffer's input at 0.378 ns
-  against 0.32 ns). The cluster's ECO stage (`flow/ldpc_cluster/eco.tcl`)
-  repairs these; its result is in Run 014 below when it has one.
+  against 0.32 ns); the three stand in `signoff/pending`. The cluster's ECO
+  stage (`flow/ldpc_cluster/eco.tcl`) makes the repairs, but its router
+  stopped twice in its third pass on a pin that the ECO had not touched
+  (DRT-1231, runs 014 and 015), so it has no routed result yet. It runs only
+  as `make -f flow/cluster.mk cluster-eco`, and `make cluster-final` builds
+  the layout of run 013 without it.
 - Throughput is 56.89 values a cycle against the limit of 63.9. The sizing
   rule of the specification chose one buffer a tile, for which the
   requirements accept about 57; the limit assumes two or three buffers.
-- Our own checks ran on the routed cluster of run 013 before its ECO: skew
-  across the cluster 84.6 ps (flat), static drop 2.63% and 2.62% summed over
-  tile and top, SLVT and layout targets met, flat timing failing only on the
-  same hold paths. The IR figure used the activity of the placed netlist;
-  the power ratios wait for the final netlist's simulations.
+- Idle power is 30.4% of full load (target 15%) and quarter load 50.4%
+  (target 40%), from the simulations of the routed netlist (run 013,
+  `doc/netlist_simulations.rst`). Where the idle switching comes from has not
+  been traced, and 63,034 pins kept a default activity.
+- Flat timing across the hierarchy misses hold at FF by the same 2.4 ps as
+  the cluster's sign-off. Our other checks pass on run 013: skew across the
+  cluster 84.6 ps at SS (flat), 55.0 ps inside each tile, static drop 2.63%
+  and 2.62%, SLVT 0%, layout targets, scan shift through all 19 chains, SRAM
+  enables and BIST.
 
 ## Checks of our own
 
 These cover what the sign-off command does not measure. Each was seen to
-fail once on a bad input, the power-ratio case by hand with the same scripts
-rather than through its target.
+fail once on a bad input through its fault target.
 
 | Check | Command | Fault case |
 | --- | --- | --- |
