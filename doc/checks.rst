@@ -324,24 +324,38 @@ a failure. The drop check fails on these inputs without any fault too, so its
 fault case shows only that the check names the planted cause, and it must be
 run again once the clean check passes.
 
+Routed cluster (run 013)
+========================
+
+``make own-checks`` ran on the routed tile of run 012 and the routed cluster
+of run 013 (before any cluster ECO), with the workload's activity from the
+simulation of that cluster's netlist (991,432 pins annotated):
+
+- Flat timing: parasitics, setup (+8.4 ps at SS, +204.8 ps at FF, and both
+  corners of the shift mode) and hold in the shift mode pass; hold at FF in
+  the functional mode fails at -2.4 ps (TNS -6.5 ps), on the four shift
+  paths (QN to SI) that the cluster's sign-off reports too.
+- Skew: 55.0 ps at SS and 41.4 ps at FF inside each tile; 84.6 ps at SS and
+  62.2 ps at FF across the cluster over all 24,916 registers (top 432.8 to
+  510.9 ps, tiles to 517.4 ps at SS). The flow's own report, which takes a
+  tile's registers from its view, read 109.5 ps at SS on the same layout:
+  the flat tile registers arrive about 22 ps earlier than the view's
+  midpoint.
+- SLVT share 0% in each tile and the top; every layout target met.
+- Static drop at 1.25 times the workload's power (120.4 mW with tiles and
+  SRAMs as blocks): tile 2.52 mV plus top 15.90 mV, 2.63% of 0.7 V, on VDD,
+  and 2.15 plus 16.20 mV, 2.62%, on VSS, under 3%.
+
+The fault cases were not run again on these inputs.
+
 Open items
 ==========
 
-- The rows at the top and bottom of the spine (y = 95.85 and 148.77 um)
-  met the M5 straps at 7 via stacks over 405 um, and the top's worst VDD
-  drop lay there. The tiles' grid halo is now 0.3 um, which lets the straps
-  reach those rows (Physical flow, cluster power grid). The drop check has
-  not run on a grid built since.
-- On the cluster with its clock tree (run 007), flat timing misses setup on
-  in_valid into the input stage's gate enables (-127.1 ps; the enables now
-  come from in_ready) and hold from the tiles'
-  res_data registers into the top (-39.3 ps), and the skew across the
-  cluster is 144.1 ps at SS. These figures rest on placement estimates of
-  the top's wires.
-- Nothing has run on the routed cluster (``final.odb``, ``final.v``,
-  ``final.spef``) or on a tile database from the ECO stage yet.
-- No figure rests on simulated activity. The drop figures above use the
-  stand-in and say nothing about the design.
+- Flat timing misses hold at FF by 2.4 ps on the routed cluster of run 013
+  (above); the cluster's ECO stage, which repairs it, has not routed to the
+  end.
+- The drop figures of the earlier sections use the stand-in activity; only
+  those of run 013 above rest on simulated activity.
 - The top's clock nets have no parasitics in the placed stand-in, so the
   parasitics item fails there by construction.
 - OpenSTA's annotation report lists every tile input as a load that the
@@ -351,8 +365,8 @@ Open items
 - The tile's drop is taken for the copy that draws most and its own feed
   points. The other seven copies are not analysed at the tile level.
 - The shift mode's clock arrivals are not used for skew.
-- The scan of routed wires in the layout check has run on the tile only
-  (27 s for the whole check).
-- The bar of half the pins annotated from the activity file is ours, and it
-  has been tried only on a hand-written file, since no simulated activity
-  exists yet.
+- The scan of routed wires in the layout check has run on the routed tile
+  and on the routed cluster of run 013.
+- The bar of half the pins annotated from the activity file is ours. On the
+  routed cluster's workload dump 991,432 pins were annotated and 63,034 were
+  not; which pins those are was not listed.

@@ -26,7 +26,7 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | dec_clk, tile | 1.0 GHz | sign-off PASS: setup +9.8 ps at SS, hold +12.8 ps at FF | 012 |
-| dec_clk, cluster | 1.0 GHz | sign-off before the ECO: setup +8.4 ps at SS, hold -2.4 ps at FF (4 shift paths) | 013 |
+| dec_clk, cluster | 1.0 GHz | sign-off: setup +8.4 ps at SS, hold -2.4 ps at FF on 4 shift paths (open) | 013 |
 | tile outline | square, 50% | 91.53 um square, 50.8% placed, 53.3% after the ECO | 002, 012 |
 | cluster outline | rows of four tiles, channels at most 10 um | 408.2 x 244.6 um die, 9.99 um channels | 004 |
 | tile cells | about 25,000 | 31,892 synthesized (28,959 logic) | 003 |
@@ -135,6 +135,7 @@ you like.
 | `make tile-place`, `make cluster-place` | a level from RTL to placement |
 | `make tile-final tile-views` | the tile to GDS, and its views for the cluster |
 | `make cluster-final` | the cluster to GDS |
+| `make -f flow/cluster.mk cluster-eco` | the cluster's ECO stage on its routed database (its route does not finish yet: runs 014, 015) |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then our own checks and simulations |
 
 Documents: `doc/spec.rst` (the specification), `doc/interface.rst` (ports,
