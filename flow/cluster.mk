@@ -129,10 +129,8 @@ $(CLUSTER_BUILD)/6_route.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_1_grt.odb
 # ECO
 # On the routed database and its extracted parasitics: the tile gates swapped,
 # slow clock sinks buffered, the tiles lined up with the top's registers
-# again, slew, setup and hold repaired, the new cells legalized and their nets
-# routed again. Its route has stopped twice on a pin that it had not touched
-# (DRT-1231, runs 014 and 015), so finish still reads the route stage's
-# database, and this stage runs only when named.
+# again, slew, setup and hold repaired, the new cells legalized, and the whole
+# block routed again from its guides.
 cluster-eco: $(CLUSTER_BUILD)/6_eco.odb
 
 $(CLUSTER_BUILD)/6_eco.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef \
@@ -151,7 +149,7 @@ CLUSTER_VT := R L
 
 cluster-final: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/reports/final.png
 
-$(CLUSTER_BUILD)/final.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb flow/ldpc_cluster/finish.tcl \
+$(CLUSTER_BUILD)/final.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_eco.odb flow/ldpc_cluster/finish.tcl \
     $(CLUSTER_ROUTE_COMMON))
 	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/finish.log flow/ldpc_cluster/finish.tcl
 

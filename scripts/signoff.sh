@@ -1,57 +1,79 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS, runs the sign-off command on each and then the
 # project's own checks. Every step runs; the exit status is that of the worst.
+# Steps that do not read each other's results run side by side: the tile's
+# sign-off beside the cluster's layout, and the cluster's sign-off beside the
+# own simulations and checks. Each step's output goes to build/signoff_logs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export THREADS=${THREADS:-8}
+LOGS=build/signoff_logs
+mkdir -p "$LOGS"
+RESULTS=$LOGS/results
+: > "$RESULTS"
 
-passed=0
-failed=0
-failures=()
-
+# One step: its command's output goes to its own log, its verdict to the
+# results file.
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    echo "$name passed $((SECONDS - start))" >> "$RESULTS"
     echo "=== $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name FAILED in $((SECONDS - start)) s"
+    echo "$name FAILED $((SECONDS - start))" >> "$RESULTS"
+    echo "=== $name FAILED in $((SECONDS - start)) s (log $LOGS/$name.log)"
   fi
+}
+
+failed_steps() {
+  awk '$2 == "FAILED" {print $1}' "$RESULTS" | tr '\n' ' '
+}
+
+summary() {
+  echo
+  local failed
+  failed=$(failed_steps)
+  if [ -n "$failed" ]; then
+    echo "failed: $failed"
+  fi
+  echo "signoff: $(awk '$2 == "passed"' "$RESULTS" | wc -l) passed, $(awk '$2 == "FAILED"' "$RESULTS" | wc -l) failed"
+  [ -z "$failed" ]
 }
 
 # LAYOUT
 # The cluster needs the tile's views, so a tile that does not build stops here.
 step tile make tile-final tile-views
-step cluster make cluster-final
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+if [ -n "$(failed_steps)" ]; then
+  summary
   exit 1
 fi
 
-# SIGN-OFF
-# The tile's run stays under build/signoff, where the cluster's levels check
-# looks for it. SIGNOFF OPEN exits 0: its open items are in signoff/pending.
-step signoff-tile signoff run signoff/ldpc_tile.toml -j "$THREADS"
-step signoff-cluster signoff run signoff/ldpc_cluster.toml -j "$THREADS"
-
-# OWN CHECKS
-# The simulations come first, since the drop check reads the workload's
-# activity from them.
+# The tile's sign-off run stays under build/signoff, where the cluster's
+# levels check looks for it. SIGNOFF OPEN exits 0: its open items are in
+# signoff/pending. The four-state checks take a minute and run here too.
+(step signoff-tile signoff run signoff/ldpc_tile.toml -j "$THREADS") &
+tile_signoff=$!
+step cluster make cluster-final
 step xcheck make xcheck
 step xcheck-fault make xcheck-fault
+wait $tile_signoff
+if grep -q "^cluster FAILED" "$RESULTS"; then
+  summary
+  exit 1
+fi
+
+# SIGN-OFF OF THE CLUSTER AND OWN CHECKS
+# The simulations come before the checks, since the drop check reads the
+# workload's activity from them.
+(step signoff-cluster signoff run signoff/ldpc_cluster.toml -j "$THREADS") &
+cluster_signoff=$!
 step own-sims make own-sims
 step own-checks make own-checks
 step own-checks-fault make own-checks-fault
+wait $cluster_signoff
 
-echo
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "signoff: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary

@@ -185,8 +185,13 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# Every net on a new, resized or moved cell loses its old wiring and is
-# routed again.
+# Every net on a new, resized or moved cell is counted, and then every net of
+# the block loses its wiring and is routed again from its guides. The router
+# had stopped twice when only the changed nets were routed again: in its
+# third pass, on a pin of a cell that the ECO had not touched (DRT-1231, no
+# access point; runs 014 and 015, first on a flop's SE pin, then, with that
+# flop's nets routed again too, on another flop's D pin). Nets that are not
+# dirty keep the guides of the route stage.
 set changed_cells 0
 set added_cells 0
 set touched [dict create]
@@ -207,29 +212,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router stopped on the SE pin of this flop in the first run of this
-# stage (DRT-1231, no access point, in its third pass, run 014), although
-# the ECO had not touched it. Its signal nets are routed again as well, as
-# the tile's ECO does for the flop that stopped its router.
 set changed_nets [dict size $touched]
-foreach name [list {g_bank\[0\].u_result_row.g_column\[2\].g_stage.stage_data\[24\]$_DFF_P_}] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no cell $name"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "eco: $added_cells cells added, $changed_cells resized or moved, [dict size $touched] nets rerouted, $changed_nets of them on changed cells"
+puts "eco: $added_cells cells added, $changed_cells resized or moved, $changed_nets nets on changed cells, $rerouted nets routed again"
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
@@ -256,7 +247,7 @@ corner_report $build eco
 cluster_clock_report $build eco
 set report [open $build/reports/eco.txt a]
 puts $report [format "\ntop mean minus tile mean %.1f ps at SS before the ECO, %.1f after its delay buffers (%d)" $before $after $aligned]
-puts $report "cells added $added_cells, resized or moved $changed_cells, nets rerouted [dict size $touched]"
+puts $report "cells added $added_cells, resized or moved $changed_cells, nets on changed cells $changed_nets, nets routed again $rerouted"
 puts $report "router DRC markers $markers"
 close $report
 puts "router DRC markers $markers"
