@@ -633,6 +633,9 @@ the tile's views and the SRAM's LEF and Liberty as well.
    * - ``cluster-route``
      - ``flow/ldpc_cluster/detail_route.tcl``
      - ``6_route.odb``, ``6_route.spef``
+   * - ``cluster-eco``
+     - ``flow/ldpc_cluster/eco.tcl``
+     - ``6_eco.odb``, ``6_eco.spef``
    * - ``cluster-final``
      - ``flow/ldpc_cluster/finish.tcl``, ``flow/ldpc_cluster/stream.py``,
        ``flow/common/route_picture.py``
@@ -1081,11 +1084,18 @@ extracted with the platform's rules and read back for each corner.
 ECO
 ---
 
-``flow/ldpc_cluster/eco.tcl`` (``make cluster-eco``) works on
-``6_route.odb`` with the parasitics that the route stage extracted, read at
-both corners, as the tile's ECO does:
+``flow/ldpc_cluster/eco.tcl`` (``make cluster-eco``, part of ``make
+cluster-final``) works on ``6_route.odb`` with the parasitics that the route
+stage extracted, read at both corners, as the tile's ECO does:
 
-1. The branch that arrives early, the top's tree or the tile trunk, gets
+1. Clock slew. Sign-off holds every clock sink to 60 ps of slew at TT. After
+   the route of run 013, 19 sinks were over it: the eight tile clock pins,
+   each driven by its gate alone (108 ps at SS), and eleven registers at the
+   far ends of four leaf nets. The eight tile gates are swapped for
+   ICGx3_ASAP7_75t_R, a stronger gate with the same pins, by name (ICG*
+   stays on the dont-use list), and each clock sink still over 50 ps at SS
+   gets a clock buffer of its own beside it.
+2. The branch that arrives early, the top's tree or the tile trunk, gets
    delay buffers at the dec_clk port until the mean latency of the top's
    registers is within 10 ps of the tiles' at SS, now measured on routed
    parasitics. The tree was lined up on placement and global-route
@@ -1095,26 +1105,31 @@ both corners, as the tile's ECO does:
    from 82.6 to 109.5 ps at SS. A net that a buffer splits loses its
    extracted parasitics and counts as a wire without load, which holds for
    buffers that stand by the port.
-2. Setup is repaired with a 10 ps margin, and hold with a 10 ps margin with
-   the scan_en case lifted, so that shift paths are repaired too. After the
-   route of run 013, four shift paths (QN to SI) missed hold at FF by up to
-   2.4 ps.
-3. Cells that the ECO left alone are locked, the new ones are legalized with
-   the cell padding, every net on a new or moved cell loses its wiring, and
-   those nets are routed globally and in detail again.
+3. Slew is repaired with a 10% margin (one output buffer's input was at
+   0.378 ns against 0.32 ns in run 013's sign-off), setup with a 10 ps
+   margin, and hold with a 10 ps margin with the scan_en case lifted, so
+   that shift paths are repaired too. After the route of run 013, four
+   shift paths (QN to SI) missed hold at FF by up to 2.4 ps.
+4. Cells that the ECO left alone are locked, and the new and resized ones
+   are legalized with the cell padding. The nets on new or moved cells are
+   routed globally again, and then every net of the block loses its wiring
+   and is routed in detail from its guides.
+
+The last step is the whole detailed route again. In runs 014 and 015 only
+the nets on changed cells lost their wiring, and the router stopped both
+times in its third pass on a pin of a cell that the ECO had not touched
+(DRT-1231, no access point: first the SE pin of a flop of a result row,
+then, with that flop's nets routed again too, the D pin of a flop of the
+configuration crossing). Its first pass had left about 950 markers that the
+second did not clear.
 
 It writes ``6_eco.odb`` and reports in ``reports/eco.txt``, from parasitics
-extracted once more, with the router's markers. In runs 014 and 015 its
-router stopped in the third pass on a pin that the ECO had not touched
-(DRT-1231: first the SE pin of a flop of a result row, whose nets the stage
-now routes again, then the D pin of a flop of the configuration crossing).
-Until the stage routes to the end, ``make cluster-eco`` runs it only when
-named, and finish reads ``6_route.odb``.
+extracted once more, with the router's markers. Finish reads ``6_eco.odb``.
 
 Finish
 ------
 
-``flow/ldpc_cluster/finish.tcl`` reads ``6_route.odb``, fills the rows as the tile does, connects
+``flow/ldpc_cluster/finish.tcl`` reads ``6_eco.odb``, fills the rows as the tile does, connects
 the supply pins of the new cells, checks placement, and checks both grids
 without terminals, since the grid is fed at the bumps. It writes
 ``final.odb``, ``final.def``, ``final.v`` without fill and tap cells, and the

@@ -48,7 +48,26 @@ foreach {run path} $::env(POWER_ACTIVITY) {
   } else {
     read_vcd -scope $::env(POWER_SCOPE) $path
   }
+  # Every pin whose activity does not come from the run counts against
+  # the run: the check fails above 1% of them (power_ratios.py).
+  sta::redirect_string_begin
   report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  puts -nonewline $annotation
+  set annotated 0
+  set unannotated -1
+  foreach line [split $annotation \n] {
+    if {[regexp {^\s*unannotated\s+([0-9]+)\s*$} $line -> count]} {
+      set unannotated $count
+    } elseif {[regexp {^\s*(\w+)\s+([0-9]+)\s*$} $line -> source count]} {
+      incr annotated $count
+    }
+  }
+  if {$unannotated < 0 || $annotated == 0} {
+    puts "POWER FAIL: no annotation counts for $run"
+    exit 1
+  }
+  puts "POWER ANNOTATION $run annotated $annotated unannotated $unannotated"
   sta::redirect_string_begin
   report_power -digits 6
   set report [sta::redirect_string_end]

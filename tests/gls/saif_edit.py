@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Edits a SAIF file: cuts it to a window, or scales its toggle counts."""
+"""Edits a SAIF file: cuts it to a window, scales its toggle counts, or keeps
+only some instances of one scope."""
 
 import argparse
 import re
@@ -14,6 +15,8 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--window", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"))
     parser.add_argument("--scale", type=float)
+    parser.add_argument("--keep-only", nargs=2, metavar=("SCOPE", "PREFIX"),
+                        help="in the instance path SCOPE, remove its own nets and every instance not named PREFIX...")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -56,9 +59,51 @@ def main():
             return 1
         print(f"saif_edit: {count} toggle counts scaled by {args.scale}")
 
+    if args.keep_only:
+        scope, prefix = args.keep_only
+        text, count = keep_only(text, scope.split("/"), prefix)
+        if count == 0:
+            print(f"saif_edit: nothing to remove in {scope} of {args.source}")
+            return 1
+        print(f"saif_edit: {count} entries removed from {scope}, instances named {prefix}... kept")
+
     with open(args.target, "w") as handle:
         handle.write(text)
     return 0
+
+
+def keep_only(text, scope, prefix):
+    """Removes, in the instance path scope, its own NET block and every
+    instance whose name does not begin with prefix, and counts the entries
+    removed. Each line of the file opens one group, closes one, or holds a
+    whole entry, as Verilator writes it."""
+    kept = []
+    stack = []
+    drop_depth = None
+    count = 0
+    for line in text.splitlines(keepends=True):
+        stripped = line.strip()
+        depth = stripped.count("(") - stripped.count(")")
+        if depth > 1 or depth < -1:
+            raise ValueError(f"saif_edit: a line that opens or closes more than one group: {stripped}")
+        if depth == 1:
+            words = stripped[1:].split()
+            kind = words[0] if words else ""
+            name = words[1] if kind == "INSTANCE" and len(words) > 1 else ""
+            inside = [group_name for group, group_name in stack if group == "INSTANCE"] == scope
+            stack.append((kind, name))
+            if drop_depth is None and inside and (kind == "NET" or (kind == "INSTANCE" and not name.startswith(prefix))):
+                drop_depth = len(stack)
+        elif depth == -1:
+            stack.pop()
+            if drop_depth is not None and len(stack) < drop_depth:
+                drop_depth = None
+                continue
+        elif drop_depth is not None:
+            count += 1
+        if drop_depth is None:
+            kept.append(line)
+    return "".join(kept), count
 
 
 if __name__ == "__main__":
