@@ -634,8 +634,11 @@ the tile's views and the SRAM's LEF and Liberty as well.
      - ``flow/ldpc_cluster/detail_route.tcl``
      - ``6_route.odb``, ``6_route.spef``
    * - ``cluster-eco``
-     - ``flow/ldpc_cluster/eco.tcl``
+     - ``flow/ldpc_cluster/eco.tcl``, ``flow/ldpc_cluster/eco_route.tcl``
      - ``6_eco.odb``, ``6_eco.spef``
+   * - ``cluster-eco-hold``
+     - ``flow/ldpc_cluster/eco_hold.tcl``, ``flow/ldpc_cluster/eco_route.tcl``
+     - ``6_eco_hold.odb``, ``6_eco_hold.spef``
    * - ``cluster-final``
      - ``flow/ldpc_cluster/finish.tcl``, ``flow/ldpc_cluster/stream.py``,
        ``flow/common/route_picture.py``
@@ -1094,7 +1097,12 @@ stage extracted, read at both corners, as the tile's ECO does:
    far ends of four leaf nets. The eight tile gates are swapped for
    ICGx3_ASAP7_75t_R, a stronger gate with the same pins, by name (ICG*
    stays on the dont-use list), and each clock sink still over 50 ps at SS
-   gets a clock buffer of its own beside it.
+   gets a clock buffer of its own, halfway along the wire from its driver.
+   In run 016 these buffers stood beside their sinks, after the whole long
+   wire. Each added up to 59 ps at FF, the skew across the cluster rose to
+   121.5 ps at SS and hold at FF fell to -20.5 ps on 14 shift paths into
+   those sinks. Halfway, each half of the wire has about a quarter of the
+   whole wire's delay.
 2. The branch that arrives early, the top's tree or the tile trunk, gets
    delay buffers at the dec_clk port until the mean latency of the top's
    registers is within 10 ps of the tiles' at SS, now measured on routed
@@ -1124,12 +1132,25 @@ configuration crossing). Its first pass had left about 950 markers that the
 second did not clear.
 
 It writes ``6_eco.odb`` and reports in ``reports/eco.txt``, from parasitics
-extracted once more, with the router's markers. Finish reads ``6_eco.odb``.
+extracted once more, with the router's markers. Step 4 and the report are
+in ``flow/ldpc_cluster/eco_route.tcl``, which the hold stage below shares.
+
+Hold after the ECO
+------------------
+
+The ECO repairs hold before its route, when every net that its clock
+buffers split has no parasitics and counts as a wire without load. The real
+wires make those sinks' clocks later than the repair saw. So
+``flow/ldpc_cluster/eco_hold.tcl`` (``make cluster-eco-hold``) reads
+``6_eco.odb`` with ``6_eco.spef`` at both corners, repairs hold once more
+with the 10 ps margin and the scan_en case lifted, and then legalizes and
+routes the whole block again as the ECO does. It writes ``6_eco_hold.odb``
+and ``reports/eco_hold.txt``. Finish reads ``6_eco_hold.odb``.
 
 Finish
 ------
 
-``flow/ldpc_cluster/finish.tcl`` reads ``6_eco.odb``, fills the rows as the tile does, connects
+``flow/ldpc_cluster/finish.tcl`` reads ``6_eco_hold.odb``, fills the rows as the tile does, connects
 the supply pins of the new cells, checks placement, and checks both grids
 without terminals, since the grid is fed at the bumps. It writes
 ``final.odb``, ``final.def``, ``final.v`` without fill and tap cells, and the

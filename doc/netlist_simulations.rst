@@ -70,10 +70,13 @@ Checks
    * - Power ratios
      - ``make gls-power``
      - idle standard-cell power above 15% of the workload's, quarter load
-       above 40%, a missing report row, activity file or run, a cluster
-       without routed parasitics
+       above 40%, more than 1% of the pins of a run without activity from
+       it, a missing report row, activity file or run, a cluster without
+       routed parasitics
      - ``make gls-power-fault``: the workload's activity at half its toggle
-       counts, given as the idle activity, must fail the idle ratio
+       counts, given as the idle activity, must fail the idle ratio, and the
+       quarter run's activity with seven tiles cut out must fail its
+       annotation with more pins unannotated than the workload's run
 
 Scan shift
 ----------
@@ -135,7 +138,45 @@ SRAM's Liberty, both netlists, the cluster's SPEF and the tile's SPEF for
 each of the eight instances by ``-path``, and the cluster's functional
 constraints. It reports power for each run. Standard-cell power is the
 sequential, combinational and clock groups, without the SRAM macros.
-``tests/gls/power_ratios.py`` compares the runs.
+``tests/gls/power_ratios.py`` compares the runs. A pin that gets no activity
+from the dump takes OpenSTA's default, so the script also fails a run in
+which more than 1% of the pins were not annotated (``report_activity_annotation``).
+
+The dump holds no net or cell of the top itself, only the tiles. Verilator
+traces the own signals of a module instance only when the statement that
+instantiates it lies in a traced file, and the bench's files are out of the
+trace. Every build that traced the top's own signals stopped in Verilator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Build
+     - Result
+   * - the top's netlist split into a wrapper, instantiated by the bench,
+       and a core kept apart (``no_inline``), both traced
+     - internal error in V3Localize
+   * - the same with the wrapper out of the trace
+     - builds, and the core is not traced
+   * - two wrapper levels, the outer one out of the trace
+     - internal error in V3Localize
+   * - the first build, and the plain netlist with the bench traced too, each
+       with ``-fno-localize``
+     - Verilator crashes (signal 11)
+   * - the first build, and the plain netlist with the bench traced, each
+       with ``$dumpvars`` without a scope
+     - internal error in V3Localize
+   * - the first build with a VCD trace in place of SAIF
+     - internal error in V3Localize
+   * - the first build with ``--inline-cfuncs 0 -fno-reloop``
+     - internal error in V3Localize
+   * - the first build with the SRAM models and their monitors out of the
+       trace
+     - internal error in V3Localize
+
+These were built only as far as Verilator's own passes, with the netlists
+of run 016. The build in the flow is therefore the plain one, in which the
+top's own pins take the default activity.
 
 Results
 =======
@@ -196,9 +237,10 @@ Not covered
   netlist here. The other eight runs on netlists are left to ``signoff``.
 - The first dump left out every name that begins with an underscore, which
   is most cells and nets of both netlists; ``--trace-underscore`` in the dump
-  build cured it (991,432 pins annotated). 63,034 pins still take OpenSTA's
-  default activity. Which pins they are was not listed, so how much of the
-  idle figure they make is not known.
+  build cured it. The top's own pins (about 6% of all pins) still take
+  OpenSTA's default activity, because no build that traces them finishes
+  (see Power ratios). So the power ratios are not measured, and the check
+  fails on its annotation.
 - The SRAMs take the bench's model, and their power comes from the
   fakeram7_64x256 Liberty, whose figures are not silicon data. SRAM power is
   kept out of the ratios.

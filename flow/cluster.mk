@@ -105,7 +105,7 @@ CLUSTER_ROUTE_COMMON := $(CLUSTER_COMMON) $(CLUSTER_TILE_FAST_LIB) flow/common/c
   flow/ldpc_cluster/macros.tcl flow/ldpc_cluster/clock_report.tcl
 CLUSTER_ROUTE_STAGE := CLUSTER_TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) $(CLUSTER_STAGE)
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-final
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-eco-hold cluster-final
 
 cluster-cts: $(CLUSTER_BUILD)/5_cts.odb
 
@@ -134,10 +134,20 @@ $(CLUSTER_BUILD)/6_route.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_1_grt.odb
 cluster-eco: $(CLUSTER_BUILD)/6_eco.odb
 
 $(CLUSTER_BUILD)/6_eco.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef \
-    flow/ldpc_cluster/eco.tcl $(CLUSTER_ROUTE_COMMON))
+    flow/ldpc_cluster/eco.tcl flow/ldpc_cluster/eco_route.tcl $(CLUSTER_ROUTE_COMMON))
 	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/eco.log flow/ldpc_cluster/eco.tcl
 
 $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb ;
+
+# Hold repaired once more on the parasitics extracted after the ECO's route,
+# and the block routed again.
+cluster-eco-hold: $(CLUSTER_BUILD)/6_eco_hold.odb
+
+$(CLUSTER_BUILD)/6_eco_hold.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_eco.odb $(CLUSTER_BUILD)/6_eco.spef \
+    flow/ldpc_cluster/eco_hold.tcl flow/ldpc_cluster/eco_route.tcl $(CLUSTER_ROUTE_COMMON))
+	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/eco_hold.log flow/ldpc_cluster/eco_hold.tcl
+
+$(CLUSTER_BUILD)/6_eco.spef: $(CLUSTER_BUILD)/6_eco.odb ;
 
 # FINISH
 # Fill, the final database with its DEF, netlist and SPEF, the GDS with the
@@ -149,7 +159,7 @@ CLUSTER_VT := R L
 
 cluster-final: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/reports/final.png
 
-$(CLUSTER_BUILD)/final.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_eco.odb flow/ldpc_cluster/finish.tcl \
+$(CLUSTER_BUILD)/final.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_eco_hold.odb flow/ldpc_cluster/finish.tcl \
     $(CLUSTER_ROUTE_COMMON))
 	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/finish.log flow/ldpc_cluster/finish.tcl
 

@@ -209,19 +209,14 @@ gls-sram-fault: $(GLS_CLUSTER_NETLIST) $(GLS_BENCH_FILES) $(GLS_CELLS)
 GLS_ACTIVITY := $(GLS_BUILD)/activity
 GLS_POWER_RUNS := idle quarter workload
 
-# The cluster's netlist is split into a core and a wrapper that holds it
-# (tests/gls/activity_wrapper.py), so that the core's own nets and cells are
-# traced; the dump's scope is then the core.
 $(GLS_ACTIVITY)/obj/bench: $(GLS_CLUSTER_NETLIST) $(call gls_stamp,tile) $(GLS_BENCH_FILES) tests/gls/activity_dump.sv \
-    tests/gls/tile.vlt tests/gls/activity.vlt tests/gls/activity_wrapper.py $(GLS_CELLS)
+    tests/gls/tile.vlt tests/gls/activity.vlt $(GLS_CELLS)
 	rm -rf $(GLS_ACTIVITY)/obj
 	mkdir -p $(GLS_ACTIVITY)
-	$(PYTHON_EXE) tests/gls/activity_wrapper.py $(GLS_CLUSTER_NETLIST) $(GLS_ACTIVITY)/ldpc_cluster_core.v \
-	  $(GLS_ACTIVITY)/ldpc_cluster_wrapper.v
 	$(GLS_VERILATOR) --trace-saif --trace-underscore --top-module ldpc_cluster_tb -Mdir $(GLS_ACTIVITY)/obj -o bench \
 	  tests/gls/tile.vlt tests/gls/activity.vlt \
-	  $(GLS_BENCH_FILES) tests/gls/activity_dump.sv $(GLS_ACTIVITY)/ldpc_cluster_wrapper.v $(GLS_ACTIVITY)/ldpc_cluster_core.v \
-	  $(GLS_TILE_NETLIST) $(GLS_CELLS) > $(GLS_ACTIVITY)/compile.log 2>&1
+	  $(GLS_BENCH_FILES) tests/gls/activity_dump.sv $(GLS_CLUSTER_NETLIST) $(GLS_TILE_NETLIST) $(GLS_CELLS) \
+	  > $(GLS_ACTIVITY)/compile.log 2>&1
 
 $(GLS_ACTIVITY)/%.saif: $(GLS_BENCH)/%.log $(GLS_ACTIVITY)/obj/bench tests/gls/saif_edit.py
 	@mkdir -p $(dir $@)
@@ -244,7 +239,7 @@ GLS_POWER := $(GLS_BUILD)/power
 define gls_power
 	POWER_TILE_NETLIST=$(GLS_TILE_NETLIST) POWER_TILE_SPEF=$(GLS_TILE_SPEF) \
 	  POWER_CLUSTER_NETLIST=$(GLS_CLUSTER_NETLIST) POWER_CLUSTER_SPEF=$(GLS_CLUSTER_SPEF) \
-	  POWER_SCOPE=ldpc_cluster_tb/dut/u_core POWER_ACTIVITY="$(2)" \
+	  POWER_SCOPE=ldpc_cluster_tb/dut POWER_ACTIVITY="$(2)" \
 	  sta -no_init -no_splash -exit -threads $(THREADS) tests/gls/power.tcl > $(1) 2>&1 || true
 endef
 
@@ -256,20 +251,21 @@ gls-power: gls-activity $(GLS_CLUSTER_NETLIST)
 
 # POWER RATIOS: FAULT CASE
 # The idle activity replaced by the workload's at half its toggle rate must
-# fail the idle ratio, and the quarter-load activity with the top's own nets
-# and cells cut out, the tiles kept, must fail the quarter run's annotation.
+# fail the idle ratio, and the quarter-load activity with seven of the eight
+# tiles cut out must fail the quarter run's annotation, with more pins
+# unannotated than in the full workload's run.
 gls-power-fault: gls-activity $(GLS_CLUSTER_NETLIST)
 	@mkdir -p $(GLS_POWER)/fault
 	$(PYTHON_EXE) tests/gls/saif_edit.py $(GLS_ACTIVITY)/workload.saif $(GLS_POWER)/fault/idle_scaled.saif --scale 0.5
-	$(PYTHON_EXE) tests/gls/saif_edit.py $(GLS_ACTIVITY)/quarter.saif $(GLS_POWER)/fault/quarter_tiles.saif \
-	  --keep-only ldpc_cluster_tb/dut/u_core u_tile
-	$(call gls_power,$(GLS_POWER)/fault/power.log,workload $(GLS_ACTIVITY)/workload.saif quarter $(GLS_POWER)/fault/quarter_tiles.saif idle $(GLS_POWER)/fault/idle_scaled.saif)
+	$(PYTHON_EXE) tests/gls/saif_edit.py $(GLS_ACTIVITY)/quarter.saif $(GLS_POWER)/fault/quarter_one_tile.saif \
+	  --keep-only ldpc_cluster_tb/dut u_tile0
+	$(call gls_power,$(GLS_POWER)/fault/power.log,workload $(GLS_ACTIVITY)/workload.saif quarter $(GLS_POWER)/fault/quarter_one_tile.saif idle $(GLS_POWER)/fault/idle_scaled.saif)
 	if $(PYTHON_EXE) tests/gls/power_ratios.py $(GLS_POWER)/fault/power.log > $(GLS_POWER)/fault/check.log; then \
 	  cat $(GLS_POWER)/fault/check.log; echo "FAIL  gls-power-fault: the check passed a scaled workload as idle"; exit 1; \
 	fi
 	cat $(GLS_POWER)/fault/check.log
 	grep -q "^FAIL  power idle: standard cells" $(GLS_POWER)/fault/check.log
 	grep -q "^FAIL  power quarter: [0-9]* of [0-9]* pins" $(GLS_POWER)/fault/check.log
-	grep -q "^PASS  power workload: [0-9]* of [0-9]* pins" $(GLS_POWER)/fault/check.log
-	grep -q "^PASS  power idle: [0-9]* of [0-9]* pins" $(GLS_POWER)/fault/check.log
+	awk '/^POWER ANNOTATION/ {unannotated[$$3] = $$7} END {exit !(unannotated["quarter"] > unannotated["workload"])}' \
+	  $(GLS_POWER)/fault/power.log
 	@echo "PASS  gls-power-fault: the idle ratio and the quarter run's annotation fail"

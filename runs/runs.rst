@@ -188,3 +188,14 @@ review or a failing test, named in its commit.
      - 953 after pass 2
      - \-
      - 014_cluster_eco_attempt.rst
+   * - 016
+     - e62ed56
+     - both
+     - make signoff from a clean checkout: both levels to GDS, the cluster through its ECO, sign-off of both
+     - +17.2
+     - 0
+     - -20.5 (FF, 14 endpoints)
+     - 0
+     - 0
+     - \-
+     - 016_clean_make_signoff.rst

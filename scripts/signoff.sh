@@ -55,7 +55,7 @@ fi
 # The tile's sign-off run stays under build/signoff, where the cluster's
 # levels check looks for it. SIGNOFF OPEN exits 0: its open items are in
 # signoff/pending. The four-state checks take a minute and run here too.
-(step signoff-tile signoff run signoff/ldpc_tile.toml -j "$THREADS") &
+(step signoff-tile signoff run signoff/ldpc_tile.toml -j "$THREADS" --record) &
 tile_signoff=$!
 step cluster make cluster-final
 step xcheck make xcheck
@@ -69,7 +69,7 @@ fi
 # SIGN-OFF OF THE CLUSTER AND OWN CHECKS
 # The simulations come before the checks, since the drop check reads the
 # workload's activity from them.
-(step signoff-cluster signoff run signoff/ldpc_cluster.toml -j "$THREADS") &
+(step signoff-cluster signoff run signoff/ldpc_cluster.toml -j "$THREADS" --record) &
 cluster_signoff=$!
 step own-sims make own-sims
 step own-checks make own-checks

@@ -34,7 +34,11 @@ global_route -start_incremental
 # almost the same, since the wire sets these slews). The tile gates are
 # swapped for a stronger gate of the same pins, by name, because ICG* stays
 # on the dont-use list. Each sink still over the target then gets a clock
-# buffer of its own beside it.
+# buffer of its own, halfway along the wire from its driver. A buffer beside
+# the sink, as first tried, added the whole wire's delay to the buffer's and
+# put these sinks up to 60 ps behind the rest of the top (skew across the
+# cluster 121.5 ps at SS, hold -20.5 ps at FF on 14 shift paths into them).
+# Halfway, each half of the wire has a quarter of its delay.
 set clock_slew_target 50         ;# ps at SS
 set tile_gate_cell ICGx3_ASAP7_75t_R
 set swapped 0
@@ -64,8 +68,10 @@ set sink_buffers 0
 foreach pin $slow_sinks {
   set iterm [sta::sta_to_db_pin $pin]
   set box [$iterm getBBox]
-  insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] \
-    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+  set driver_box [[[$iterm getNet] getFirstOutput] getBBox]
+  set x [expr {([$box xCenter] + [$driver_box xCenter]) / 2.0 / $dbu}]
+  set y [expr {([$box yCenter] + [$driver_box yCenter]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] -location [list $x $y] \
     -buffer_name eco_sink_buffer_$sink_buffers -net_name eco_sink_buffer_${sink_buffers}_net
   incr sink_buffers
 }
@@ -156,98 +162,8 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# LEGALIZATION
-# Cells that the ECO left alone are locked, so that only new and resized
-# cells move. Those keep the cell padding of the earlier stages while they
-# are legalized, as in the tile's ECO. With the padding on every cell, the
-# check after legalization failed on six swapped tile gates (DPL-0011), so it
-# is kept on the moving cells alone.
-set locked {}
-set movable {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst isFixed]} {
-    continue
-  }
-  if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    lappend movable [sta::find_instance $name]
-  }
-}
-set_placement_padding -instances $movable -left $cell_padding -right $cell_padding
-detailed_placement
-set_placement_padding -instances $movable -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CHANGED NETS
-# Every net on a new, resized or moved cell is counted, and then every net of
-# the block loses its wiring and is routed again from its guides. The router
-# had stopped twice when only the changed nets were routed again: in its
-# third pass, on a pin of a cell that the ECO had not touched (DRT-1231, no
-# access point; runs 014 and 015, first on a flop's SE pin, then, with that
-# flop's nets routed again too, on another flop's D pin). Nets that are not
-# dirty keep the guides of the route stage.
-set changed_cells 0
-set added_cells 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_masters $name]} {
-    incr added_cells
-  } elseif {[dict get $start_masters $name] eq [[$inst getMaster] getName]
-      && [dict get $start_locations $name] eq [$inst getLocation]} {
-    continue
-  } else {
-    incr changed_cells
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set changed_nets [dict size $touched]
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: $added_cells cells added, $changed_cells resized or moved, $changed_nets nets on changed cells, $rerouted nets routed again"
-
-# ROUTING
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-global_connect
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "unrouted nets after the ECO route"
-}
-check_antennas -report_file $build/reports/eco_antennas.txt
-
-# The database is written before extraction, which drops the router's
-# patches from the session.
-write_db $build/6_eco.odb
-
-# REPORT
-set markers 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-  set drc [open $build/reports/eco_drc.rpt r]
-  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
-}
-extract_corners $build/6_eco.spef
-corner_report $build eco
-cluster_clock_report $build eco
+set eco_stage eco
+source flow/ldpc_cluster/eco_route.tcl
 set report [open $build/reports/eco.txt a]
-puts $report [format "\ntop mean minus tile mean %.1f ps at SS before the ECO, %.1f after its delay buffers (%d)" $before $after $aligned]
-puts $report "cells added $added_cells, resized or moved $changed_cells, nets on changed cells $changed_nets, nets routed again $rerouted"
-puts $report "router DRC markers $markers"
+puts $report [format "top mean minus tile mean %.1f ps at SS before the ECO, %.1f after its delay buffers (%d)" $before $after $aligned]
 close $report
-puts "router DRC markers $markers"

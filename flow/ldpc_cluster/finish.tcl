@@ -7,7 +7,7 @@ source flow/ldpc_cluster/clock_report.tcl
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 read_macro_views
-read_design $build/6_eco.odb
+read_design $build/6_eco_hold.odb
 
 # FILL
 # Plain fill cells only, because decap cells placed after routing can break

@@ -73,6 +73,9 @@ foreach {run path} $::env(POWER_ACTIVITY) {
   set report [sta::redirect_string_end]
   puts $report
 
+  # TILES
+  report_power -instances $tiles -digits 4
+
   # Group rows give internal, switching, leakage and total in watts.
   set groups {}
   foreach line [split $report \n] {

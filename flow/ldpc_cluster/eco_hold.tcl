@@ -1,0 +1,43 @@
+source $::env(SETTINGS)
+set corners $repair_corners
+source flow/common/load.tcl
+source flow/common/corner_report.tcl
+source flow/ldpc_cluster/macros.tcl
+source flow/ldpc_cluster/clock_report.tcl
+set build $::env(BUILD_DIR)
+set ::clock_tree_built 1
+read_macro_views
+read_design $build/6_eco.odb
+foreach corner $corners {
+  read_spef -corner $corner $build/6_eco.spef
+}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# STARTING POINT
+set start_masters [dict create]
+set start_locations [dict create]
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  dict set start_locations [$inst getName] [$inst getLocation]
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
+
+# HOLD
+# The first ECO repairs hold before its route, when the nets that its clock
+# buffers split have no parasitics and count as wires without load. Their
+# real wires make those sinks' clocks later, so hold is repaired once more
+# here on the parasitics extracted after the ECO's route, with the scan_en
+# case lifted as there.
+unset_case_analysis [get_ports $scan_enable_port]
+foreach corner [sta::scenes] {
+  puts [format "eco_hold: %s hold wns %.1f ps before the repair" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+set eco_stage eco_hold
+source flow/ldpc_cluster/eco_route.tcl

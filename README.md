@@ -134,9 +134,8 @@ you like.
 | `make xcheck` | four-state check of the control outputs after reset |
 | `make tile-place`, `make cluster-place` | a level from RTL to placement |
 | `make tile-final tile-views` | the tile to GDS, and its views for the cluster |
-| `make cluster-final` | the cluster to GDS |
-| `make -f flow/cluster.mk cluster-eco` | the cluster's ECO stage on its routed database (its route does not finish yet: runs 014, 015) |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then our own checks and simulations |
+| `make cluster-final` | the cluster to GDS, through its ECO stage |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each (recorded in `runs/signoff.csv`), then our own checks and simulations; each step's log is in `build/signoff_logs` |
 
 Documents: `doc/spec.rst` (the specification), `doc/interface.rst` (ports,
 registers and resets), `doc/design_review.rst`, `doc/flow.rst`,
