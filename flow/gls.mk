@@ -236,11 +236,19 @@ gls-activity: $(foreach run,$(GLS_POWER_RUNS),$(GLS_ACTIVITY)/$(run).saif)
 # Typical corner, the routed parasitics of both levels, each run's activity.
 GLS_POWER := $(GLS_BUILD)/power
 
+# Each run has a session of its own, because an activity read into OpenSTA
+# stays on its pins until another read replaces it, so a pin that a later
+# file leaves out would keep the earlier run's activity.
 define gls_power
-	POWER_TILE_NETLIST=$(GLS_TILE_NETLIST) POWER_TILE_SPEF=$(GLS_TILE_SPEF) \
-	  POWER_CLUSTER_NETLIST=$(GLS_CLUSTER_NETLIST) POWER_CLUSTER_SPEF=$(GLS_CLUSTER_SPEF) \
-	  POWER_SCOPE=ldpc_cluster_tb/dut POWER_ACTIVITY="$(2)" \
-	  sta -no_init -no_splash -exit -threads $(THREADS) tests/gls/power.tcl > $(1) 2>&1 || true
+	set -- $(2); : > $(1); \
+	while [ $$# -ge 2 ]; do \
+	  POWER_TILE_NETLIST=$(GLS_TILE_NETLIST) POWER_TILE_SPEF=$(GLS_TILE_SPEF) \
+	    POWER_CLUSTER_NETLIST=$(GLS_CLUSTER_NETLIST) POWER_CLUSTER_SPEF=$(GLS_CLUSTER_SPEF) \
+	    POWER_SCOPE=ldpc_cluster_tb/dut POWER_ACTIVITY="$$1 $$2" \
+	    sta -no_init -no_splash -exit -threads $(THREADS) tests/gls/power.tcl > $(1).$$1 2>&1; \
+	  cat $(1).$$1 >> $(1); \
+	  shift 2; \
+	done
 endef
 
 gls-power: gls-activity $(GLS_CLUSTER_NETLIST)

@@ -71,7 +71,7 @@ fi
 # workload's activity from them.
 (step signoff-cluster signoff run signoff/ldpc_cluster.toml -j "$THREADS" --record) &
 cluster_signoff=$!
-step own-sims make own-sims
+step own-sims make -k own-sims
 step own-checks make own-checks
 step own-checks-fault make own-checks-fault
 wait $cluster_signoff

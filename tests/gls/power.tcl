@@ -1,4 +1,4 @@
-# Interface: env POWER_TILE_NETLIST, POWER_TILE_SPEF, POWER_CLUSTER_NETLIST, POWER_CLUSTER_SPEF (may be absent), POWER_ACTIVITY (run=file pairs), POWER_SCOPE; prints one POWER line a run.
+# Interface: env POWER_TILE_NETLIST, POWER_TILE_SPEF, POWER_CLUSTER_NETLIST, POWER_CLUSTER_SPEF (may be absent), POWER_ACTIVITY (one run and its file), POWER_SCOPE; prints one POWER line a run.
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # LIBERTY
@@ -37,7 +37,13 @@ if {$routed} {
   puts "POWER NOTE: no $::env(POWER_CLUSTER_SPEF), so the top's nets carry pin loads only"
 }
 
-# RUNS
+# RUN
+# One run a session: an activity stays on its pins until another read
+# replaces it.
+if {[llength $::env(POWER_ACTIVITY)] != 2} {
+  puts "POWER FAIL: one run and its activity file wanted, got '$::env(POWER_ACTIVITY)'"
+  exit 1
+}
 foreach {run path} $::env(POWER_ACTIVITY) {
   if {![file exists $path]} {
     puts "POWER FAIL: no activity file $path"
