@@ -136,7 +136,11 @@ time from the start of the dump but the low time and the duration from time
 then reads, in OpenSTA at the typical corner, the kit's TT Liberty, the
 SRAM's Liberty, both netlists, the cluster's SPEF and the tile's SPEF for
 each of the eight instances by ``-path``, and the cluster's functional
-constraints. It reports power for each run. Standard-cell power is the
+constraints. It reports power for each run, in a session of its own, because
+an activity read into OpenSTA stays on its pins until another read replaces
+it. Before this was so, the fault case that cuts seven tiles out of the
+quarter run's activity reported no change in its annotation, since those
+tiles kept the activity of the run read before it. Standard-cell power is the
 sequential, combinational and clock groups, without the SRAM macros.
 ``tests/gls/power_ratios.py`` compares the runs. A pin that gets no activity
 from the dump takes OpenSTA's default, so the script also fails a run in
