@@ -348,12 +348,30 @@ simulation of that cluster's netlist (991,432 pins annotated):
 
 The fault cases were not run again on these inputs.
 
+Routed cluster after its ECO (run 017)
+======================================
+
+``make own-flat-timing own-skew``, ``make own-slvt own-layout`` and ``make
+own-ir`` ran on the routed tile of run 016 and the cluster of run 017 after
+its ECO and hold stages, with the workload's activity from the simulation
+of that cluster's netlist:
+
+- Flat timing: every item passes in both modes and at both corners. Hold
+  is +7.5 ps at SS and +1.3 ps at FF in the functional mode, +52.2 and
+  +12.4 ps in the shift mode, and setup +9.8 ps at SS.
+- Skew: 55.0 ps at SS and 41.4 ps at FF inside each tile. Across the
+  cluster 102.9 ps at SS (444.6 to 547.5 ps, the top 451.4 to 547.5 ps),
+  which misses 100 ps, and 65.1 ps at FF.
+- SLVT share 0% in each tile and the top; every layout target met.
+- Static drop at 1.25 times the workload's power (the top 26.6 mW at
+  OpenSTA's default activity, each tile 7.3 to 7.6 mW from the dump): tile
+  2.52 mV plus top 16.00 mV, 2.65% of 0.7 V, on VDD, and 2.15 plus
+  16.20 mV, 2.62%, on VSS, under 3%.
+
 Open items
 ==========
 
-- Flat timing misses hold at FF by 2.4 ps on the routed cluster of run 013
-  (above); the cluster's ECO stage, which repairs it, has not routed to the
-  end.
+- Skew across the cluster misses 100 ps at SS by 2.9 ps on run 017 (above).
 - The drop figures of the earlier sections use the stand-in activity; only
   those of run 013 above rest on simulated activity.
 - The top's clock nets have no parasitics in the placed stand-in, so the
@@ -368,5 +386,7 @@ Open items
 - The scan of routed wires in the layout check has run on the routed tile
   and on the routed cluster of run 013.
 - The bar of half the pins annotated from the activity file is ours. On the
-  routed cluster's workload dump 991,432 pins were annotated and 63,034 were
-  not; which pins those are was not listed.
+  routed cluster's workload dump of run 017, 991,432 pins were annotated and
+  63,410 were not. Those are the top's own pins, which the simulation does
+  not trace (netlist simulations document, Power ratios), so the top's part
+  of the drop rests on OpenSTA's default activity.

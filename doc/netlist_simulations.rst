@@ -185,12 +185,12 @@ top's own pins take the default activity.
 Results
 =======
 
-The figures below come from ``make -j4 own-sims THREADS=3`` on the tile's
-routed netlist after its ECO (run 012, ``final.v``, SHA-256 07524cec...) and
-the routed cluster of run 013 before its ECO (``final.odb``, SHA-256
-470c2732..., with its ``final.spef``). The build times of this run were not
-kept; those of the earlier run on the placed cluster were 9.0 minutes for
-the cluster's scan bench and 24 minutes for its bench on 4 and 1 threads.
+The figures below come from ``make -k own-sims THREADS=4`` on the tile's
+routed netlist (runs 012 and 016 give the same ``final.v``, SHA-256
+07524cec...) and the routed cluster of run 017 after its ECO and hold stages
+(``final.odb``, SHA-256 b035db7a..., with its ``final.spef``). The scan,
+bench and SRAM rows read the same as on the cluster of run 013. The build
+times were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +216,13 @@ the cluster's scan bench and 24 minutes for its bench on 4 and 1 threads.
    * - SRAM fault case
      - Bank 0 enabled in every idle cycle, bank 1 in none. The target passes.
    * - power ratios
-     - FAIL. Standard cells 86.29 mW at full load, 43.49 mW at quarter load
-       (50.4%, at most 40%) and 26.22 mW idle (30.4%, at most 15%), SRAMs
-       5.69 mW. 991,432 pin activities came from the dumps and 63,034 pins
-       kept OpenSTA's default activity, the same in all three runs. Idle
-       power is 7.5 mW in registers, 11.1 mW in combinational cells (8.0 mW
-       of it switching) and 7.6 mW in the clock network. Where the idle
-       switching comes from was not traced in this session.
+     - FAIL on the annotation of every run: 63,410 of 1,054,842 pins (6.01%),
+       the top's own, have no activity from the dump (run 017). With those
+       at OpenSTA's default, standard cells draw 86.68 mW at full load,
+       43.87 mW at quarter load (50.6%) and 26.60 mW idle (30.7%), SRAMs
+       5.69 mW. The eight tiles alone draw 60.06, 17.52 and 0.37 mW, so the
+       default activity of the top makes about 26.3 mW of every run, and
+       the ratios say nothing of the top.
    * - power fault case
      - The workload's activity at half its toggle counts, given as idle,
        fails the idle ratio. The target passes.

@@ -199,3 +199,14 @@ review or a failing test, named in its commit.
      - 0
      - \-
      - 016_clean_make_signoff.rst
+   * - 017
+     - 6709b3e
+     - cluster
+     - ECO with sink buffers halfway, hold stage, finish, GDS and whole sign-off (OPEN on the throughput goal alone)
+     - +19.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 76,512 with macros
+     - 017_cluster_eco_hold.rst
