@@ -83,10 +83,21 @@ puts "eco: $swapped tile gates swapped for $tile_gate_cell, $sink_buffers clock 
 # in run 013 the top's mean arrival at SS came 35 ps ahead of the tiles'
 # after routing, where it had been 6.8 ps behind at global route, and the
 # skew across the cluster rose from 82.6 to 109.5 ps. The branch that arrives
-# early gets delay buffers at the dec_clk port, as in the clock tree stage,
-# now measured on the routed parasitics. A net that a buffer splits loses its
-# extracted parasitics and counts as a wire without load, which holds here,
-# since the buffers stand by the port.
+# early gets delay buffers at the dec_clk port, now measured on the routed
+# parasitics. A net that a buffer splits loses its extracted parasitics and
+# counts as a wire without load, which holds here, since the buffers stand
+# by the port.
+#
+# The skew across the cluster is that of the top's registers alone as long
+# as every tile register lies inside the top's range, since the top's span
+# (96.1 ps at SS in run 017) is wider than the tiles' (68.1 ps, flat). Runs
+# 016 and 017 lined up the means instead, and the top's range is lopsided
+# (37 ps below its mean, 59 ps above), so the earliest tile registers came
+# 6.8 ps ahead of the top's earliest and the skew read 102.9 ps. The centre
+# of the tiles' range, each tile's clock pin plus the earliest and latest
+# insertion of its view, is therefore put on the centre of the top's range.
+# Buffers are added while the next one brings the centres closer, coarse
+# delay buffers first and then one clock buffer, whose step is shorter.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ldpc_tile"} {
@@ -94,18 +105,19 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [tile_insertion slow] tile_early tile_late
-set tile_mean [expr {($tile_early + $tile_late) / 2}]
-proc arrival_difference {} {
+proc centre_difference {} {
   set tile_pins {}
   foreach tile $::tiles {
     lappend tile_pins [get_pins [$tile getName]/$::tile_clock_pin]
   }
-  set top [mean [dict get [clock_arrivals [top_register_pins dec_clk]] slow]]
-  set tile [expr {[mean [dict get [clock_arrivals $tile_pins] slow]] + $::tile_mean}]
-  return [expr {$top - $tile}]
+  set top [dict get [clock_arrivals [top_register_pins dec_clk]] slow]
+  set pins [dict get [clock_arrivals $tile_pins] slow]
+  set top_centre [expr {([tcl::mathfunc::min {*}$top] + [tcl::mathfunc::max {*}$top]) / 2}]
+  set tile_centre [expr {([tcl::mathfunc::min {*}$pins] + $::tile_early + [tcl::mathfunc::max {*}$pins] + $::tile_late) / 2}]
+  return [expr {$top_centre - $tile_centre}]
 }
 proc tile_lead {} {
-  return [expr {-[arrival_difference]}]
+  return [expr {-[centre_difference]}]
 }
 set clock_port_net [[$block findBTerm dec_clk] getNet]
 set tile_root [$block findInst tile_clock_root]
@@ -121,32 +133,64 @@ foreach iterm [$clock_port_net getITerms] {
 set port_box [[lindex [[$block findBTerm dec_clk] getBPins] 0] getBBox]
 set root_location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMax]) / $dbu + 2}]]
 
-# Each step is one delay buffer in front of the given pins, as in the clock
-# tree stage.
-proc delay_to_target {prefix loads location measure} {
+# Each step is one buffer in front of the given pins. A step is taken while
+# the shortfall is over half the last step (at first the nominal delay step),
+# so the loop ends within half a step of the target. The last insertion's
+# loads are the new buffer's, so the next step goes in front of it.
+proc delay_to_centre {prefix loads location measure cell step} {
   set remaining [{*}$measure]
-  set step 0.0
   set count 0
   puts [format "%s: %.1f ps short at SS" $prefix $remaining]
-  while {$remaining > $::delay_tolerance && ($count < 2 || $remaining > $step / 2) && $count < 10} {
-    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $loads] -location $location \
+  while {$remaining > $step / 2 && $count < 10} {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $location \
       -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
     incr count
     set next [{*}$measure]
     set step [expr {$remaining - $next}]
     set remaining $next
-    puts [format "%s: %d delay buffers, %.1f ps short at SS" $prefix $count $remaining]
+    puts [format "%s: %d buffers of %s, %.1f ps short at SS" $prefix $count $cell $remaining]
   }
   return $count
 }
-set before [arrival_difference]
+set before [centre_difference]
 if {$before > 0} {
-  set aligned [delay_to_target eco_tile_delay [list [$tile_root getName]/A] $root_location {arrival_difference}]
+  set branch eco_tile_delay
+  set loads [list [$tile_root getName]/A]
+  set measure centre_difference
 } else {
-  set aligned [delay_to_target eco_top_delay $top_roots $root_location {tile_lead}]
+  set branch eco_top_delay
+  set loads $top_roots
+  set measure tile_lead
 }
-set after [arrival_difference]
-puts [format "eco: top mean minus tile mean %.1f ps at SS before, %.1f after, %d delay buffers" $before $after $aligned]
+set aligned [delay_to_centre $branch $loads $root_location $measure $delay_buffer $delay_step]
+
+# The fine step: one clock buffer, kept only if it brings the centres
+# closer. Otherwise its loads go back to its input net and it is removed.
+set remaining [{*}$measure]
+if {$remaining > 0} {
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $loads] -location $root_location \
+    -buffer_name ${branch}_fine -net_name ${branch}_fine_net
+  set next [{*}$measure]
+  if {abs($next) < $remaining} {
+    incr aligned
+    puts [format "%s_fine: one %s, %.1f ps short at SS" $branch $clock_buffer $next]
+  } else {
+    set fine [$block findInst ${branch}_fine]
+    set input [[$fine findITerm A] getNet]
+    set output [[$fine findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $fine} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $fine
+    odb::dbNet_destroy $output
+    puts [format "%s_fine: one %s would leave %.1f ps, not kept" $branch $clock_buffer $next]
+  }
+}
+set after [centre_difference]
+puts [format "eco: centre of the top's register range minus the tiles' %.1f ps at SS before, %.1f after, %d buffers" $before $after $aligned]
 
 # SLEW, SETUP AND HOLD
 # On the routed parasitics, with the margins of the earlier stages. The
@@ -165,5 +209,5 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 set eco_stage eco
 source flow/ldpc_cluster/eco_route.tcl
 set report [open $build/reports/eco.txt a]
-puts $report [format "top mean minus tile mean %.1f ps at SS before the ECO, %.1f after its delay buffers (%d)" $before $after $aligned]
+puts $report [format "centre of the top's register range minus the tiles' %.1f ps at SS before the ECO, %.1f after its buffers (%d)" $before $after $aligned]
 close $report
