@@ -25,6 +25,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 
+# TILE ALIGNMENT
+# On the parasitics of the ECO's route (see flow/ldpc_cluster/tile_alignment.tcl).
+set dbu [$block getDbUnitsPerMicron]
+source flow/ldpc_cluster/tile_alignment.tcl
+lassign [align_tiles eco_hold] before after aligned
+
 # HOLD
 # The first ECO repairs hold before its route, when the nets that its clock
 # buffers split have no parasitics and count as wires without load. Their
@@ -41,3 +47,6 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 
 set eco_stage eco_hold
 source flow/ldpc_cluster/eco_route.tcl
+set report [open $build/reports/eco_hold.txt a]
+puts $report [format "centre of the top's register range minus the tiles' %.1f ps at SS before the hold stage, %.1f after its buffers (%d)" $before $after $aligned]
+close $report
