@@ -1103,16 +1103,24 @@ stage extracted, read at both corners, as the tile's ECO does:
    121.5 ps at SS and hold at FF fell to -20.5 ps on 14 shift paths into
    those sinks. Halfway, each half of the wire has about a quarter of the
    whole wire's delay.
-2. The branch that arrives early, the top's tree or the tile trunk, gets
-   delay buffers at the dec_clk port until the mean latency of the top's
-   registers is within 10 ps of the tiles' at SS, now measured on routed
-   parasitics. The tree was lined up on placement and global-route
-   estimates, and the extracted top clock wires are faster: in run 013 the
-   top's mean came 35 ps ahead of the tiles' after routing, where it had
-   been 6.8 ps behind at global route, and the skew across the cluster rose
-   from 82.6 to 109.5 ps at SS. A net that a buffer splits loses its
-   extracted parasitics and counts as a wire without load, which holds for
-   buffers that stand by the port.
+2. The tiles are lined up with the top's registers again, now on routed
+   parasitics (``flow/ldpc_cluster/tile_alignment.tcl``). The tree was lined
+   up on placement and global-route estimates, and the extracted top clock
+   wires are faster: in run 013 the top's mean came 35 ps ahead of the
+   tiles' after routing, where it had been 6.8 ps behind at global route,
+   and the skew across the cluster rose from 82.6 to 109.5 ps at SS. The
+   branch that arrives early, the top's tree or the tile trunk, gets delay
+   buffers (BUFx2) at the dec_clk port while the next one brings the centre
+   of the tiles' register range closer to the centre of the top's, and then
+   one clock buffer (BUFx12) as a finer step, kept only if it brings them
+   closer still. A tile's range is its clock pin's arrival plus the
+   earliest and latest insertion of its view. Runs 013 to 017 lined up the
+   means instead. The top's range is lopsided (in run 017, 37 ps below its
+   mean and 59 ps above), so the tiles' earliest registers came 6.8 ps
+   ahead of the top's earliest and the skew read 102.9 ps, where the top
+   alone spans 96.1 ps and the tiles 68.1 ps. A net that a buffer splits
+   loses its extracted parasitics and counts as a wire without load, which
+   holds for buffers that stand by the port.
 3. Slew is repaired with a 10% margin (one output buffer's input was at
    0.378 ns against 0.32 ns in run 013's sign-off), setup with a 10 ps
    margin, and hold with a 10 ps margin with the scan_en case lifted, so
@@ -1140,11 +1148,15 @@ Hold after the ECO
 
 The ECO repairs hold before its route, when every net that its clock
 buffers split has no parasitics and counts as a wire without load. The real
-wires make those sinks' clocks later than the repair saw. So
+wires make those sinks' clocks later than the repair saw, and later than the
+ECO's tile alignment saw: in run 018 the ECO read the centres of the two
+ranges 2.2 ps apart after its one delay buffer, and the same edits in run
+017 came out 13.7 ps apart once routed. So
 ``flow/ldpc_cluster/eco_hold.tcl`` (``make cluster-eco-hold``) reads
-``6_eco.odb`` with ``6_eco.spef`` at both corners, repairs hold once more
-with the 10 ps margin and the scan_en case lifted, and then legalizes and
-routes the whole block again as the ECO does. It writes ``6_eco_hold.odb``
+``6_eco.odb`` with ``6_eco.spef`` at both corners, lines the tiles up once
+more as in step 2 of the ECO, repairs hold with the 10 ps margin and the
+scan_en case lifted, and then legalizes and routes the whole block again as
+the ECO does. It writes ``6_eco_hold.odb``
 and ``reports/eco_hold.txt``. Finish reads ``6_eco_hold.odb``.
 
 Finish

@@ -22,7 +22,8 @@ hash of its contents, so a new build of either level reruns the checks
 without make asking for a flow stage.
 
 All simulations are zero-delay Verilator runs, built with the tile as one
-model for its eight instances (``tests/gls/tile.vlt``).
+model for its eight instances (``tests/gls/tile.vlt``), except the replays
+of the power runs in Icarus (see Power ratios).
 
 - Combinational cells come from the kit's Verilog models.
 - Flops and clock gates come from our own models in
@@ -37,8 +38,13 @@ model for its eight instances (``tests/gls/tile.vlt``).
   seed for each run.
 
 Icarus runs the kit's own models in four states, but the tile's scan shift
-took 174 s there against 0.05 s in Verilator, so it is not used. Verilator
-has two states, so no check here sees an unknown value as such.
+took 174 s there against 0.05 s in Verilator, so it is not used for the
+checks. Verilator has two states, so no Verilator run here sees an unknown
+value as such. The Icarus replays take our flop models too. The kit's
+flops are UDPs, whose outputs change in the same scheduling region as the
+clock tree's buffers, so a flop behind a longer chain of buffers could take
+its neighbour's new value in a zero-delay run. The kit's flop models were
+not tried in the replay.
 
 Checks
 ======
@@ -77,6 +83,17 @@ Checks
        counts, given as the idle activity, must fail the idle ratio, and the
        quarter run's activity with seven tiles cut out must fail its
        annotation with more pins unannotated than the workload's run
+   * - Replay of the top (part of the power ratios)
+     - ``make gls-activity``
+     - an output other than scan_out that differs from the recorded run, or
+       is unknown, at a rising dec_clk edge of the window; a recording or
+       replay that does not reach the window's end; in the conversion, a
+       pin on a net that the dump lacks, a window that the dump does not
+       start
+     - ``make gls-replay-fault``: the workload's recorded outputs with
+       out_valid inverted at the middle edge must fail the replay at that
+       edge alone; the conversion must fail with a window 1 ns late and with
+       one pin of the netlist moved to a net that the dump lacks
 
 Scan shift
 ----------
@@ -179,8 +196,39 @@ trace. Every build that traced the top's own signals stopped in Verilator:
      - internal error in V3Localize
 
 These were built only as far as Verilator's own passes, with the netlists
-of run 016. The build in the flow is therefore the plain one, in which the
-top's own pins take the default activity.
+of run 016.
+
+The top's own activity therefore comes from a replay of each run in Icarus:
+
+1. ``tests/gls/stimulus_record.sv``, bound into the bench build of the SRAM
+   checks and idle unless asked, records the run at the ports of the design
+   under test: every change of the two clocks, every change of the other
+   inputs, and from the window's start the outputs at each rising dec_clk
+   edge, before the edge. The recording ends with the window.
+2. ``tests/gls/replay_tb.v`` drives the same cluster netlist in Icarus with
+   the recorded changes: the clocks at their recorded times, the other
+   inputs 10 ps after theirs, since the bench drives them by nonblocking
+   assignment at a clock edge. The tile is its RTL here, whose ports are
+   those of its netlist; its activity comes from the Verilator dump. The
+   flops and clock gates are the project's models, as in Verilator, and the
+   SRAMs a four-state model whose words start unknown. 1 ps before each
+   recorded edge of the window every output but scan_out must equal the
+   recorded value (``!==``, so an unknown bit fails), or the replay fails.
+   scan_out is only counted, since it is not a functional output, and
+   differs where its last flop holds the power-up value, random in
+   Verilator and unknown in Icarus. The replay dumps the nets of the top
+   module alone (``$dumpvars(1, ...)``) over the window.
+3. ``tests/gls/vcd_saif.py`` counts, for each bit of the dump, the time at
+   0, 1, X and Z and the toggles between 0 and 1 over the window. OpenSTA's
+   ``read_saif`` takes each record as a pin of the instance that holds it,
+   so the script reads the cluster netlist and writes a record for each pin
+   of each of the top's cells, with its net's activity, and one for each
+   port bit, into the top's instance of the tiles' activity file. It fails
+   on a net that the dump does not hold, on a window that the dump does not
+   start or fill, and on a file whose duration is not the window.
+
+With this the power check reads one activity file a run, tiles and top
+together.
 
 Results
 =======

@@ -20,9 +20,9 @@ GLS_CLUSTER_SPEF ?= $(GLS_CLUSTER_DIR)/final.spef
 GLS_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: own-sims gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault gls-activity gls-power \
-  gls-power-fault gls-force
+  gls-power-fault gls-replay-fault gls-force
 
-own-sims: gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault gls-power gls-power-fault
+own-sims: gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault gls-power gls-power-fault gls-replay-fault
 
 # A netlist is taken by the hash of its contents, kept in a stamp of this
 # folder, so that nothing here asks make to rebuild a flow stage.
@@ -160,11 +160,15 @@ GLS_BENCH := $(GLS_BUILD)/bench
 GLS_BENCH_FILES := tb/ldpc_tb_pkg.sv tb/fakeram7_64x256.sv tb/ldpc_cluster_tb.sv tests/gls/sram_enable_monitor.sv
 GLS_BENCH_RUNS := bist idle quarter workload
 
-$(GLS_BENCH)/obj/bench: $(GLS_CLUSTER_NETLIST) $(call gls_stamp,tile) $(GLS_BENCH_FILES) tests/gls/tile.vlt $(GLS_CELLS)
+# The recorder (tests/gls/stimulus_record.sv) is idle unless a plusarg asks
+# for it, in the replays below.
+$(GLS_BENCH)/obj/bench: $(GLS_CLUSTER_NETLIST) $(call gls_stamp,tile) $(GLS_BENCH_FILES) tests/gls/stimulus_record.sv \
+    tests/gls/tile.vlt $(GLS_CELLS)
 	rm -rf $(GLS_BENCH)/obj
 	mkdir -p $(GLS_BENCH)
 	$(GLS_VERILATOR) --top-module ldpc_cluster_tb -Mdir $(GLS_BENCH)/obj -o bench tests/gls/tile.vlt \
-	  $(GLS_BENCH_FILES) $(GLS_CLUSTER_NETLIST) $(GLS_TILE_NETLIST) $(GLS_CELLS) > $(GLS_BENCH)/compile.log 2>&1
+	  $(GLS_BENCH_FILES) tests/gls/stimulus_record.sv $(GLS_CLUSTER_NETLIST) $(GLS_TILE_NETLIST) $(GLS_CELLS) \
+	  > $(GLS_BENCH)/compile.log 2>&1
 
 $(GLS_BENCH)/%.log: $(GLS_BENCH)/obj/bench
 	/usr/bin/time -f "bench $*: %e s" -o $(GLS_BENCH)/$*.time $(GLS_BENCH)/obj/bench +test=$* +verilator+rand+reset+2 \
@@ -218,7 +222,7 @@ $(GLS_ACTIVITY)/obj/bench: $(GLS_CLUSTER_NETLIST) $(call gls_stamp,tile) $(GLS_B
 	  $(GLS_BENCH_FILES) tests/gls/activity_dump.sv $(GLS_CLUSTER_NETLIST) $(GLS_TILE_NETLIST) $(GLS_CELLS) \
 	  > $(GLS_ACTIVITY)/compile.log 2>&1
 
-$(GLS_ACTIVITY)/%.saif: $(GLS_BENCH)/%.log $(GLS_ACTIVITY)/obj/bench tests/gls/saif_edit.py
+$(GLS_ACTIVITY)/%.tiles.saif: $(GLS_BENCH)/%.log $(GLS_ACTIVITY)/obj/bench tests/gls/saif_edit.py
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) tests/gls/sram_enables.py $* $(GLS_BENCH)/$*.log > /dev/null
 	from=$$(sed -n 's/^FIGURE $*_from_ns //p' $(GLS_BENCH)/$*.log); to=$$(sed -n 's/^FIGURE $*_to_ns //p' $(GLS_BENCH)/$*.log); \
@@ -230,7 +234,106 @@ $(GLS_ACTIVITY)/%.saif: $(GLS_BENCH)/%.log $(GLS_ACTIVITY)/obj/bench tests/gls/s
 	$(PYTHON_EXE) tests/gls/saif_edit.py $(GLS_ACTIVITY)/$*.raw.saif $@ --window $$from $$to
 	rm -f $(GLS_ACTIVITY)/$*.raw.saif
 
+# THE TOP'S OWN NETS
+# Verilator leaves the top's own nets out of the dump above (see the
+# netlist simulations document), so each run is recorded at the ports of
+# the design under test and replayed in Icarus on the same cluster netlist,
+# with the tile as its RTL, whose ports are those of its netlist. The replay
+# must give the recorded outputs at every rising dec_clk edge of the window.
+# It dumps the top's own nets over the window, and tests/gls/vcd_saif.py
+# writes them, as the pins of the top's cells and ports, into the top's
+# instance of the tiles' activity.
+GLS_REPLAY := $(GLS_BUILD)/replay
+GLS_TILE_RTL := rtl/ldpc_pkg.sv rtl/ldpc_code_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/ldpc_tile*.sv)) \
+  rtl/ldpc_var_node.sv rtl/ldpc_check_nodes.sv rtl/ldpc_noise.sv
+gls_window = from=$$(sed -n 's/^FIGURE $(1)_from_ns //p' $(GLS_BENCH)/$(1).log); \
+  to=$$(sed -n 's/^FIGURE $(1)_to_ns //p' $(GLS_BENCH)/$(1).log); \
+  test -n "$$from" -a -n "$$to" || { echo "FAIL  replay $(1): no window in $(GLS_BENCH)/$(1).log"; exit 1; }; \
+  from_ps=$$(awk -v ns=$$from 'BEGIN { printf "%d", ns * 1000 + 0.5 }'); \
+  to_ps=$$(awk -v ns=$$to 'BEGIN { printf "%d", ns * 1000 + 0.5 }')
+
+$(GLS_REPLAY)/%.outputs: $(GLS_BENCH)/%.log $(GLS_BENCH)/obj/bench
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) tests/gls/sram_enables.py $* $(GLS_BENCH)/$*.log > /dev/null
+	$(call gls_window,$*); \
+	$(GLS_BENCH)/obj/bench +test=$* +verilator+rand+reset+2 +verilator+seed+1 +stimulus=$(GLS_REPLAY)/$*.part \
+	  +stimulus_from_ns=$$from +stimulus_to_ns=$$to > $(GLS_REPLAY)/$*.record.log 2>&1; \
+	grep -q "^STIMULUS $(GLS_REPLAY)/$*.part from $$from to $$to ns" $(GLS_REPLAY)/$*.record.log || \
+	  { echo "FAIL  replay $*: the recording did not reach the end of its window"; exit 1; }
+	for kind in clocks inputs outputs; do mv $(GLS_REPLAY)/$*.part.$$kind $(GLS_REPLAY)/$*.$$kind || exit 1; done
+
+$(GLS_REPLAY)/replay.vvp: $(GLS_CLUSTER_NETLIST) tests/gls/replay_tb.v $(GLS_TILE_RTL) $(GLS_CELLS)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ -s replay_tb tests/gls/replay_tb.v $(GLS_CLUSTER_NETLIST) $(GLS_TILE_RTL) $(GLS_CELLS) \
+	  > $(GLS_REPLAY)/compile.log 2>&1 || { tail -20 $(GLS_REPLAY)/compile.log; exit 1; }
+
+$(GLS_REPLAY)/%.vcd: $(GLS_REPLAY)/%.outputs $(GLS_REPLAY)/replay.vvp
+	$(call gls_window,$*); \
+	/usr/bin/time -f "replay $*: %e s" -o $(GLS_REPLAY)/$*.time vvp -n $(GLS_REPLAY)/replay.vvp \
+	  +stimulus=$(GLS_REPLAY)/$* +dump=$@.part +from_ps=$$from_ps +to_ps=$$to_ps > $(GLS_REPLAY)/$*.log 2>&1; \
+	cat $(GLS_REPLAY)/$*.time; grep "^REPLAY" $(GLS_REPLAY)/$*.log | head -25; \
+	grep -q "^REPLAY PASS from $$from_ps to $$to_ps ps" $(GLS_REPLAY)/$*.log || exit 1
+	mv $@.part $@
+
+$(GLS_ACTIVITY)/%.saif: $(GLS_ACTIVITY)/%.tiles.saif $(GLS_REPLAY)/%.vcd $(GLS_CLUSTER_NETLIST) tests/gls/vcd_saif.py
+	$(call gls_window,$*); \
+	$(PYTHON_EXE) tests/gls/vcd_saif.py $(GLS_REPLAY)/$*.vcd --scope replay_tb/dut --window $$from_ps $$to_ps \
+	  --merge $(GLS_ACTIVITY)/$*.tiles.saif --instance ldpc_cluster_tb/dut --netlist $(GLS_CLUSTER_NETLIST) \
+	  --module ldpc_cluster --skip ldpc_tile --out $@
+
 gls-activity: $(foreach run,$(GLS_POWER_RUNS),$(GLS_ACTIVITY)/$(run).saif)
+
+# Kept, though only steps on the way to the activity.
+.SECONDARY: $(foreach run,$(GLS_POWER_RUNS),$(GLS_REPLAY)/$(run).outputs $(GLS_REPLAY)/$(run).vcd \
+  $(GLS_ACTIVITY)/$(run).tiles.saif)
+
+# REPLAY: FAULT CASES
+# The workload's recorded outputs with out_valid inverted at one edge in the
+# middle of the window must fail the replay at that edge alone. The
+# conversion must fail on a window that starts after the dump, and on a
+# netlist one of whose pins is on a net that the dump does not hold.
+GLS_REPLAY_FAULT := $(GLS_REPLAY)/fault
+
+gls-replay-fault: $(GLS_REPLAY)/workload.outputs $(GLS_REPLAY)/workload.vcd $(GLS_ACTIVITY)/workload.tiles.saif \
+    $(GLS_REPLAY)/replay.vvp
+	rm -rf $(GLS_REPLAY_FAULT)
+	mkdir -p $(GLS_REPLAY_FAULT)
+	for kind in clocks inputs; do cp $(GLS_REPLAY)/workload.$$kind $(GLS_REPLAY_FAULT)/workload.$$kind || exit 1; done
+	$(PYTHON_EXE) tests/gls/flip_output.py $(GLS_REPLAY)/workload.outputs $(GLS_REPLAY_FAULT)/workload.outputs 123 \
+	  > $(GLS_REPLAY_FAULT)/flip.txt
+	cat $(GLS_REPLAY_FAULT)/flip.txt
+	$(call gls_window,workload); \
+	vvp -n $(GLS_REPLAY)/replay.vvp +stimulus=$(GLS_REPLAY_FAULT)/workload +dump=$(GLS_REPLAY_FAULT)/workload.vcd \
+	  +from_ps=$$from_ps +to_ps=$$to_ps > $(GLS_REPLAY_FAULT)/workload.log 2>&1; \
+	grep "^REPLAY" $(GLS_REPLAY_FAULT)/workload.log | head -5; \
+	if grep -q "^REPLAY PASS" $(GLS_REPLAY_FAULT)/workload.log; then \
+	  echo "FAIL  gls-replay-fault: the replay passed a flipped output"; exit 1; \
+	fi; \
+	edge=$$(awk '{ print $$NF }' $(GLS_REPLAY_FAULT)/flip.txt); \
+	test "$$(grep -c '^REPLAY FAIL: outputs at' $(GLS_REPLAY_FAULT)/workload.log)" = 1 || \
+	  { echo "FAIL  gls-replay-fault: not exactly one edge failed"; exit 1; }; \
+	grep -q "^REPLAY FAIL: outputs at $$edge ps" $(GLS_REPLAY_FAULT)/workload.log || \
+	  { echo "FAIL  gls-replay-fault: the failing edge is not the flipped one"; exit 1; }
+	@echo "PASS  gls-replay-fault: the replay fails at the flipped edge alone"
+	$(call gls_window,workload); \
+	if $(PYTHON_EXE) tests/gls/vcd_saif.py $(GLS_REPLAY)/workload.vcd --scope replay_tb/dut \
+	    --window $$((from_ps + 1000)) $$to_ps --merge $(GLS_ACTIVITY)/workload.tiles.saif --instance ldpc_cluster_tb/dut \
+	    --netlist $(GLS_CLUSTER_NETLIST) --module ldpc_cluster --skip ldpc_tile --out $(GLS_REPLAY_FAULT)/late.saif \
+	    > $(GLS_REPLAY_FAULT)/late.log; then \
+	  cat $(GLS_REPLAY_FAULT)/late.log; echo "FAIL  gls-replay-fault: vcd_saif.py took a window that the dump misses"; exit 1; \
+	fi; \
+	cat $(GLS_REPLAY_FAULT)/late.log; grep -q "^FAIL  vcd_saif: the dump starts at" $(GLS_REPLAY_FAULT)/late.log
+	sed '0,/\.A(\([^)]*\))/s//.A(absent_net)/' $(GLS_CLUSTER_NETLIST) > $(GLS_REPLAY_FAULT)/renamed.v
+	$(call gls_window,workload); \
+	if $(PYTHON_EXE) tests/gls/vcd_saif.py $(GLS_REPLAY)/workload.vcd --scope replay_tb/dut \
+	    --window $$from_ps $$to_ps --merge $(GLS_ACTIVITY)/workload.tiles.saif --instance ldpc_cluster_tb/dut \
+	    --netlist $(GLS_REPLAY_FAULT)/renamed.v --module ldpc_cluster --skip ldpc_tile --out $(GLS_REPLAY_FAULT)/renamed.saif \
+	    > $(GLS_REPLAY_FAULT)/renamed.log; then \
+	  cat $(GLS_REPLAY_FAULT)/renamed.log; echo "FAIL  gls-replay-fault: vcd_saif.py took a pin on a net that the dump lacks"; exit 1; \
+	fi; \
+	cat $(GLS_REPLAY_FAULT)/renamed.log; grep -q "^FAIL  vcd_saif: 1 connections to nets that the VCD does not hold, absent_net" \
+	  $(GLS_REPLAY_FAULT)/renamed.log
+	@echo "PASS  gls-replay-fault: vcd_saif.py fails on a late window and on a net missing from the dump"
 
 # POWER RATIOS
 # Typical corner, the routed parasitics of both levels, each run's activity.
