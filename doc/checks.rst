@@ -368,12 +368,36 @@ of that cluster's netlist:
   2.52 mV plus top 16.00 mV, 2.65% of 0.7 V, on VDD, and 2.15 plus
   16.20 mV, 2.62%, on VSS, under 3%.
 
+Routed cluster of run 019
+=========================
+
+``make own-checks`` ran on the routed tile of run 016 and the cluster of
+run 019, whose ECO and hold stages line the tiles up by the centre of their
+register range, with the workload's activity from the simulation of that
+cluster's netlist, now with the top's own pins annotated from the replay
+(netlist simulations document, Power ratios; 413 of 1,054,852 pins
+unannotated, all outputs of the clock tree's dummy loads):
+
+- Flat timing: every item passes in both modes and at both corners. Hold
+  is +28.2 ps at SS and +3.5 ps at FF in the functional mode, +52.2 and
+  +11.8 ps in the shift mode, and setup +9.8 ps at SS.
+- Skew: 55.0 ps at SS and 41.4 ps at FF inside each tile. Across the
+  cluster 96.3 ps at SS (450.0 to 546.3 ps, all of it the top's; the tiles'
+  registers 465.6 to 533.3 ps) and 63.6 ps at FF. Both pass.
+- SLVT share 0% in each tile and the top; every layout target met.
+- Static drop at 1.25 times the workload's power (the top 9.71 mW from its
+  simulated activity, each tile 7.3 to 7.6 mW): tile 2.52 mV plus top
+  9.18 mV, 1.67% of 0.7 V, on VDD, and 2.15 plus 9.47 mV, 1.66%, on VSS,
+  under 3%.
+
 Open items
 ==========
 
-- Skew across the cluster misses 100 ps at SS by 2.9 ps on run 017 (above).
-- The drop figures of the earlier sections use the stand-in activity; only
-  those of run 013 above rest on simulated activity.
+- Skew across the cluster passes on run 019 with 3.7 ps to spare at SS. It
+  is now the top's own span, which the tile alignment does not reduce.
+- The drop figures of the earlier sections use the stand-in activity. Those
+  of runs 013 and 017 rest on simulated activity for the tiles alone, and
+  those of run 019 for tiles and top.
 - The top's clock nets have no parasitics in the placed stand-in, so the
   parasitics item fails there by construction.
 - OpenSTA's annotation report lists every tile input as a load that the
@@ -384,9 +408,9 @@ Open items
   points. The other seven copies are not analysed at the tile level.
 - The shift mode's clock arrivals are not used for skew.
 - The scan of routed wires in the layout check has run on the routed tile
-  and on the routed cluster of run 013.
-- The bar of half the pins annotated from the activity file is ours. On the
-  routed cluster's workload dump of run 017, 991,432 pins were annotated and
-  63,410 were not. Those are the top's own pins, which the simulation does
-  not trace (netlist simulations document, Power ratios), so the top's part
-  of the drop rests on OpenSTA's default activity.
+  and on the routed clusters of runs 013, 017 and 019.
+- The bar of half the pins annotated from the activity file is ours. Up to
+  run 017 the top's own pins (63,410) had no activity from the simulation,
+  and the top's part of the drop rested on OpenSTA's default (26.6 mW
+  against the 9.71 mW simulated in run 019). From run 019 on they come from
+  the replay in Icarus (netlist simulations document, Power ratios).

@@ -1159,6 +1159,13 @@ scan_en case lifted, and then legalizes and routes the whole block again as
 the ECO does. It writes ``6_eco_hold.odb``
 and ``reports/eco_hold.txt``. Finish reads ``6_eco_hold.odb``.
 
+In run 019 the hold stage found the centres 13.8 ps apart, the tiles early,
+and put one delay buffer in front of the tile trunk, which left them 5.9 ps
+the other way. It added 39 hold buffers for 31 endpoints at FF (worst
+-11.6 ps). Our flat check then read the skew across the cluster as 96.3 ps
+at SS, with the tiles' registers (465.6 to 533.3 ps) inside the top's
+(450.0 to 546.3 ps), against 102.9 ps in run 017.
+
 Finish
 ------
 

@@ -214,10 +214,10 @@ The top's own activity therefore comes from a replay of each run in Icarus:
    SRAMs a four-state model whose words start unknown. 1 ps before each
    recorded edge of the window every output but scan_out must equal the
    recorded value (``!==``, so an unknown bit fails), or the replay fails.
-   scan_out is only counted, since it is not a functional output, and
-   differs where its last flop holds the power-up value, random in
-   Verilator and unknown in Icarus. The replay dumps the nets of the top
-   module alone (``$dumpvars(1, ...)``) over the window.
+   scan_out is only counted: it is not a functional output, and the tile's
+   RTL ties its scan_out low where the netlist gives its last scan flop, so
+   the sixteen tile chains differ at every edge. The replay dumps the nets
+   of the top module alone (``$dumpvars(1, ...)``) over the window.
 3. ``tests/gls/vcd_saif.py`` counts, for each bit of the dump, the time at
    0, 1, X and Z and the toggles between 0 and 1 over the window. OpenSTA's
    ``read_saif`` takes each record as a pin of the instance that holds it,
@@ -233,12 +233,11 @@ together.
 Results
 =======
 
-The figures below come from ``make -k own-sims THREADS=4`` on the tile's
-routed netlist (runs 012 and 016 give the same ``final.v``, SHA-256
-07524cec...) and the routed cluster of run 017 after its ECO and hold stages
-(``final.odb``, SHA-256 b035db7a..., with its ``final.spef``). The scan,
-bench and SRAM rows read the same as on the cluster of run 013. The build
-times were not kept.
+The figures below come from ``make -k own-sims THREADS=3`` on the tile's
+routed netlist (runs 012, 016 and 020 give the same ``final.v``, SHA-256
+07524cec...) and the routed cluster of run 019 (``final.odb``, SHA-256
+2cf6d26b..., with its ``final.spef``). The scan, bench and SRAM rows read
+the same as on the clusters of runs 013 and 017.
 
 .. list-table::
    :header-rows: 1
@@ -260,20 +259,36 @@ times were not kept.
      - BENCH PASS in all four runs. Idle: no enable of either bank in 600
        cycles. Quarter: 48 enabled cycles of 768 in each bank (6.25%).
        Workload: 256 of 1,152 in each bank (22.2%). BIST: 31,584 accesses
-       of each bank. Runs of 2.1, 0.2, 0.2 and 0.4 s.
+       of each bank. Runs of 1.8, 0.2, 0.2 and 0.3 s.
    * - SRAM fault case
      - Bank 0 enabled in every idle cycle, bank 1 in none. The target passes.
+   * - replays
+     - REPLAY PASS in all three runs: the outputs matched at all 600, 768
+       and 1,152 dec_clk edges of the idle, quarter and workload windows
+       (6.0, 11.0 and 30.4 s in Icarus). scan_out differed at every
+       edge, since the tile's RTL ties its scan_out low (see Power ratios). In the conversion, no bit of
+       the idle dump was ever unknown; in the quarter dump 1,082 of the
+       top's 63,007 pin records had some unknown time, 0.05% of all pin
+       time, at most 43 ns of the 768 ns window.
    * - power ratios
-     - FAIL on the annotation of every run: 63,410 of 1,054,842 pins (6.01%),
-       the top's own, have no activity from the dump (run 017). With those
-       at OpenSTA's default, standard cells draw 86.68 mW at full load,
-       43.87 mW at quarter load (50.6%) and 26.60 mW idle (30.7%), SRAMs
-       5.69 mW. The eight tiles alone draw 60.06, 17.52 and 0.37 mW, so the
-       default activity of the top makes about 26.3 mW of every run, and
-       the ratios say nothing of the top.
+     - PASS. Standard cells draw 69.771 mW at full load, 22.938 mW at
+       quarter load (32.9%, at most 40%) and 3.950 mW idle (5.7%, at most
+       15%), SRAMs 5.65 mW. 413 of 1,054,852 pins (0.04%) have no activity
+       from a run, all of them outputs of the clock tree's dummy loads
+       (``clkload*/Y``), which drive no net. The eight tiles draw 60.06,
+       17.52 and 0.37 mW of these, the top 9.71, 5.42 and 3.58 mW.
    * - power fault case
      - The workload's activity at half its toggle counts, given as idle,
-       fails the idle ratio. The target passes.
+       fails the idle ratio (51.5%), and the quarter run cut to one tile
+       fails its annotation (88.25% of pins unannotated). The target passes.
+   * - replay fault cases
+     - The flipped out_valid fails the replay at its edge alone (679,500
+       ps); the conversion fails with the window 1 ns late and with one
+       pin moved to a net that the dump lacks. The target passes.
+
+The run of 017, before the replay, failed the power check on its
+annotation: 63,410 pins, the top's own, had no activity, and with those at
+OpenSTA's default the ratios read 30.7% idle and 50.6% at quarter load.
 
 Not covered
 ===========
@@ -289,10 +304,14 @@ Not covered
   netlist here. The other eight runs on netlists are left to ``signoff``.
 - The first dump left out every name that begins with an underscore, which
   is most cells and nets of both netlists; ``--trace-underscore`` in the dump
-  build cured it. The top's own pins (about 6% of all pins) still take
-  OpenSTA's default activity, because no build that traces them finishes
-  (see Power ratios). So the power ratios are not measured, and the check
-  fails on its annotation.
+  build cured it.
+- The top's activity comes from a second simulator, with the tile as its
+  RTL. The replay's output comparison ties it to the Verilator run at the
+  ports only; the top's internal nets are not compared between the two.
+- Flops start random in Verilator and unknown in Icarus. A flop of the top
+  that holds its power-up value through a window has a level in the one
+  run and an unknown in the other; the quarter replay had some unknown
+  time on 1,082 of the top's pins (Results).
 - The SRAMs take the bench's model, and their power comes from the
   fakeram7_64x256 Liberty, whose figures are not silicon data. SRAM power is
   kept out of the ratios.

@@ -210,3 +210,25 @@ review or a failing test, named in its commit.
      - 0
      - 76,512 with macros
      - 017_cluster_eco_hold.rst
+   * - 018
+     - c4a6083
+     - cluster
+     - ECO with the tiles lined up by range centre, stopped in its first route pass (same edit as run 017)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 018_cluster_eco_centre.rst
+   * - 019
+     - c9b279c
+     - cluster
+     - ECO, hold stage with the tiles lined up again, finish, GDS and whole sign-off (OPEN on the throughput goal alone); skew across the cluster 96.3 ps
+     - +21.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 76,512 with macros
+     - 019_cluster_tile_alignment.rst

@@ -6,7 +6,8 @@
 // 10 ps after theirs, since the bench drives them by nonblocking assignment
 // at the clock edge, after the design's registers have taken it. Just before
 // each rising dec_clk edge of the window the outputs must equal the recorded
-// ones; scan_out is only counted, since it is not a functional output.
+// ones; scan_out is only counted, since it is not a functional output and
+// the tile's RTL, which stands in for the tile here, ties its scan_out low.
 `timescale 1ns/1ps
 module replay_tb;
 

@@ -8,13 +8,15 @@ LDPC code (length 256, 48 checks, column weight 3, row weight 16) in at most
 32 cycles. The cluster takes 64 channel values a cycle on a valid/ready input,
 dispatches frames round-robin and releases the decisions in order on a 64-bit
 output. Both levels are built from a clean checkout to GDS by `make signoff`
-(run 016). The tile is signed off (SIGNOFF PASS, runs 012 and 016); the
-cluster after its ECO (run 017) has a whole sign-off run with every check passed and one item open, the throughput goal: see Status.
+(runs 016 and 020). The tile is signed off (SIGNOFF PASS, runs 012, 016 and
+020); the cluster after its ECO and hold stages (run 019) has a whole
+sign-off run with every check passed and one item open, the throughput goal,
+and meets every target of our own checks: see Status.
 
 ![Routed tile](doc/images/tile_routed.png)
 
 *The routed tile after its ECO, 91.5 um square, pins on its south edge (run
-012). The routed cluster of run 017 is in `doc/images/cluster_routed.png`,
+012). The routed cluster of run 019 is in `doc/images/cluster_routed.png`,
 its placement in `doc/images/cluster_placed.png`.*
 
 ## Targets and results
@@ -26,36 +28,40 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| dec_clk, tile | 1.0 GHz | sign-off PASS: setup +9.8 ps at SS, hold +12.8 ps at FF | 012, 016 |
-| dec_clk, cluster | 1.0 GHz | sign-off OPEN (goals only): setup +19.2 ps at SS, hold +9.7 ps at FF | 017 |
+| dec_clk, tile | 1.0 GHz | sign-off PASS: setup +9.8 ps at SS, hold +12.8 ps at FF | 012, 016, 020 |
+| dec_clk, cluster | 1.0 GHz | sign-off OPEN (goals only): setup +21.0 ps at SS, hold +9.0 ps at FF | 019 |
 | tile outline | square, 50% | 91.53 um square, 50.8% placed, 53.3% after the ECO | 002, 012 |
 | cluster outline | rows of four tiles, channels at most 10 um | 408.2 x 244.6 um die, 9.99 um channels | 004 |
 | tile cells | about 25,000 | 31,892 synthesized (28,959 logic) | 003 |
 | top cells | about 12,000 | 13,107 synthesized (sign-off count) | 013 |
 | throughput | 63.9 values a cycle (limit) | 56.89 (one buffer a tile; open) | bench |
-| skew in a tile | 80 ps | 52.5 ps at SS, 38.6 ps at FF (flow report); 54.8 ps at SS, 41.1 ps at FF (own check, flat, on the clock tree of run 007) | 012, 007 |
-| skew across the cluster | 100 ps | 102.9 ps at SS, 65.1 ps at FF over the flat arrivals of all registers (own check; open) | 017 |
-| idle power | at most 15% of full load | not measured: the top's own pins have no simulated activity (open); tiles alone 0.37 of 60.1 mW (0.6%) | 017 |
-| quarter-load power | at most 40% of full load | not measured (open); tiles alone 17.5 mW (29.2%) | 017 |
-| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 017 |
-| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and the routed cluster's netlist) | 017 |
-| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 2.65% on VDD, 2.62% on VSS (own check; the tiles' activity from the routed netlist's simulation, the top's at OpenSTA's default) | 017 |
+| skew in a tile | 80 ps | 55.0 ps at SS, 41.4 ps at FF (own check, flat, in the routed cluster) | 019 |
+| skew across the cluster | 100 ps | 96.3 ps at SS, 63.6 ps at FF over the flat arrivals of all 24,916 registers (own check) | 019 |
+| idle power | at most 15% of full load | 3.95 of 69.77 mW standard-cell power (5.7%), routed netlist and parasitics | 019 |
+| quarter-load power | at most 40% of full load | 22.94 mW (32.9%) | 019 |
+| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 019 |
+| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and the routed cluster's netlist) | 019 |
+| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.67% on VDD, 1.66% on VSS (own check, with the simulated activity of tiles and top) | 019 |
 | SLVT share | at most 25% | 0% (no SLVT cell is used) | 003, 009 |
 | tile DRC and LVS | clean | clean (drc and lvs pass) | 012 |
 | tile power, its own workload | - | 7.11 mW (sign-off power) | 012 |
-| cluster power | - | 81.96 mW (sign-off power, each tile at its own 7.11 mW) | 017 |
-| cluster DRC and LVS | clean | clean (drc and lvs pass; the bank is a black box without layout) | 017 |
+| cluster power | - | 81.96 mW (sign-off power, each tile at its own 7.11 mW); 75.42 mW from the cluster's own workload on its netlist (own check) | 019 |
+| cluster DRC and LVS | clean | clean (drc and lvs pass; the bank is a black box without layout) | 019 |
 
 ## Status
 
-The tile is signed off. The cluster's sign-off is OPEN: every check passes and the throughput goal stays open against a limit that misstates the requirements. RTL is frozen at commit 1ab7996: later RTL changes need a
-reason from a report, a review or a failing test.
+The tile is signed off. The cluster's sign-off is OPEN: every check passes
+and the throughput goal stays open against a limit that misstates the
+requirements. Every target of our own checks is met on the cluster of run
+019. RTL is frozen at commit 1ab7996: later RTL changes need a reason from a
+report, a review or a failing test.
 
 Closed:
 
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
   sign-off command on each and then our own simulations and checks (run 016,
-  2 h 45 min at 10 threads).
+  2 h 45 min at 10 threads; run 020 with the scripts of this revision, see
+  its record for how far it got).
 - Both levels are placed on their designed floorplans within the placement
   target (runs 002 and 004).
 - All twelve cluster bench runs and the nine tile bench runs pass, with
@@ -66,38 +72,39 @@ Closed:
 - The tile is signed off: `signoff run signoff/ldpc_tile.toml` gave SIGNOFF
   PASS on the routed tile after its ECO stage (run 012, recorded in
   `runs/signoff.csv`), with setup +9.8 ps at SS and hold +12.8 ps at FF, and
-  the same figures again from the clean checkout (run 016).
-- The cluster closes timing after its ECO and hold stages (run 017): the ECO
+  the same figures again from clean checkouts (runs 016 and 020).
+- The cluster closes timing after its ECO and hold stages (run 019): the ECO
   repairs the clock slew, the output slew and hold of run 013 and routes the
-  whole block again from its guides, and the hold stage repairs hold once more
-  on the ECO's extracted parasitics. Its whole sign-off run gave `SIGNOFF OPEN
+  whole block again from its guides; the hold stage lines the tiles' clock
+  up with the top's registers on the ECO's extracted parasitics, repairs
+  hold once more and routes again. Its whole sign-off run gave `SIGNOFF OPEN
   ldpc_cluster (not signed off): 28 passed; open: goals`, recorded in
-  `runs/signoff.csv`, with setup +19.2 ps at SS, hold +9.7 ps at FF, no router
-  marker, and drc and lvs passing.
-- Our own checks on run 017: flat timing across the hierarchy passes in both
-  modes at SS and FF (hold +1.3 ps at FF), skew inside each tile 55.0 ps at
-  SS, SLVT 0%, every layout target, scan shift through all 19 chains, SRAM
-  enables and BIST. Static drop at 1.25 times the workload's power is 2.65% on
-  VDD and 2.62% on VSS (3% wanted).
+  `runs/signoff.csv`, with setup +21.0 ps at SS, hold +9.0 ps at FF, no
+  router marker, and drc and lvs passing.
+- Our own checks on run 019: flat timing across the hierarchy passes in both
+  modes at SS and FF (hold +3.5 ps at FF); skew 55.0 ps at SS inside each
+  tile and 96.3 ps across the cluster (the tiles lined up by the centre of
+  their register range, which put the 102.9 ps of run 017 inside the top's
+  own span); SLVT 0%; every layout target; scan shift through all 19
+  chains, SRAM enables and BIST; idle power 5.7% and quarter load 32.9% of
+  full load; static drop at 1.25 times the workload's power 1.67% on VDD
+  and 1.66% on VSS (3% wanted).
+- The power ratios are measured with the top's own activity: each power run
+  is recorded at the cluster's ports in Verilator and replayed in Icarus on
+  the same netlist, which must give the recorded outputs at every dec_clk
+  edge (`doc/netlist_simulations.rst`, Power ratios). Verilator stops on
+  every build that traces the top's own nets.
 
-Open, with the reason (`signoff/pending` carries the sign-off items, and
-under `own:` the misses of our own targets):
+Open, with the reason (`signoff/pending` carries the sign-off items):
 
 - Throughput is 56.89 values a cycle against the limit of 63.9. The sizing
   rule of the specification chose one buffer a tile, for which the
   requirements accept about 57; the limit assumes two or three buffers.
-- Skew across the cluster is 102.9 ps at SS over all registers (100 ps
-  wanted). The top's registers alone span 96.1 ps, from 451.4 to 547.5 ps,
-  and the earliest tile registers arrive at 444.6 ps. The latest top
-  registers are the sinks that the ECO buffers for clock slew. Run 016,
-  with those buffers beside their sinks, read 126.6 ps.
-- The power ratios are not measured. The netlist simulations give activity
-  to the tiles' pins only, because every Verilator build that also traces
-  the top's own nets stopped with an internal error (eight builds, listed in
-  `doc/netlist_simulations.rst`). The top's pins (63,410, 6.01% of all) take
-  OpenSTA's default, and the check fails on that. With the top at the
-  default the ratios read 30.7% idle and 50.6% at quarter load (26.6, 43.9 and 86.7 mW). The tiles alone draw 0.37 mW idle,
-  17.5 mW at quarter load and 60.1 mW at full load.
+- Weaknesses we know of: the skew across the cluster has 3.7 ps to spare at
+  SS, all of it the top's own span; flat hold at FF has 3.5 ps; the top's
+  activity comes from a second simulator with the tile as its RTL, tied to
+  the Verilator run at the ports only (`doc/netlist_simulations.rst`, Not
+  covered).
 
 ## Checks of our own
 
@@ -118,6 +125,7 @@ fail once on a bad input through its fault target.
 | scan shift through every chain | `make gls-scan-tile gls-scan-cluster` | `make gls-scan-fault` (SE and SI cut in a copy) |
 | SRAM enables and BIST on the netlist | `make gls-sram` | `make gls-sram-fault` (a bank enable tied high) |
 | power ratios of idle and quarter load, with the share of pins annotated | `make gls-power` | `make gls-power-fault` (scaled idle activity, seven tiles cut from the quarter run) |
+| replay of the power runs in Icarus for the top's activity | `make gls-activity` | `make gls-replay-fault` (a flipped output, a late window, a net missing from the dump) |
 
 `make own-checks`, `make own-checks-fault` and `make own-sims` run these
 groups. The netlist simulations use our own models of the kit's flops and
