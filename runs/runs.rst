@@ -232,3 +232,14 @@ review or a failing test, named in its commit.
      - 0
      - 76,512 with macros
      - 019_cluster_tile_alignment.rst
+   * - 020
+     - 5deaf54
+     - both
+     - make signoff from a clean checkout with the tile alignment and the replay: both levels to GDS, tile PASS, cluster OPEN on the throughput goal alone, every own check passed; the same layouts as runs 016 (tile) and 019 (cluster)
+     - +21.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 76,512 with macros
+     - 020_clean_make_signoff.rst

@@ -59,9 +59,11 @@ report, a review or a failing test.
 Closed:
 
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-  sign-off command on each and then our own simulations and checks (run 016,
-  2 h 45 min at 10 threads; run 020 with the scripts of this revision, see
-  its record for how far it got).
+  sign-off command on each and then our own simulations and checks: run 016
+  (2 h 45 min at 10 threads), and run 020 with the flow and check scripts
+  of this revision (5 h 1 min at 8 threads beside other runs), which gave
+  the same tile and the same cluster layout as run 019, tile PASS, cluster
+  OPEN on the throughput goal alone, and every own check passed.
 - Both levels are placed on their designed floorplans within the placement
   target (runs 002 and 004).
 - All twelve cluster bench runs and the nine tile bench runs pass, with
