@@ -60,7 +60,9 @@ Checks
    * - ``own-skew``
      - ``scripts/check_skew.tcl``
      - a tile netlist whose first leaf clock buffer is a delay cell
-       (HB4xp67) must fail the tile skew of all eight copies
+       (HB4xp67) must fail the tile skew of all eight copies; the same
+       arrivals alone, with the typical and fast corners missing, must fail
+       on its inputs
    * - ``own-slvt``
      - ``scripts/check_slvt.tcl`` (sta)
      - a tile netlist with every cell swapped for its SLVT twin must fail the
@@ -98,15 +100,18 @@ is that of every register of the cluster, the tiles' included.
 Skew
 ----
 
-The functional sessions at both corners write the clock latency of every
-dec_clk register and SRAM clock pin, taken midway between its early and late
+The functional sessions at the three corners of the sign-off (SS, TT, FF)
+write the clock latency of every dec_clk register and SRAM clock pin, taken midway between its early and late
 rising arrival so that the OCV derates cancel. We compute the skew from these
 arrivals, since ``report_clock_skew`` has been seen to misread. Each tile
 must spread by at most 80 ps and all dec_clk registers of the cluster, tile
 and top together, by at most 100 ps. The SRAM clock pins are listed with
-their offset from the mean and are not judged. The shift sessions are not
-used, because their clock paths are those of the functional mode with every
-gate open.
+their offset from the mean and are not judged. Each of the three corners
+must come in exactly one arrivals file, or the check fails on its inputs.
+The typical session is run for its arrivals; its setup and hold items are
+printed in its log and are not part of ``own-flat-timing``, which judges SS
+and FF. The shift sessions are not used, because their clock paths are
+those of the functional mode with every gate open.
 
 The constraints set no ``set_max_transition -clock_path``, so no clock-path
 slew limit applies, and the check prints that line. It fails if either
@@ -131,8 +136,11 @@ carry only the supply). With ``CHECK_ROUTED=1``, which ``own-layout`` sets,
 a database without routed wires fails. The tile is held to 48% to 55% of its
 core, squareness, its pin side and the clock pin at the centre, and the
 cluster to its pin sides, tile and bank orientation, keep-outs and channels
-of at most 10 um between tiles. The existing targets
-``tile-floorplan-check`` and its fault case are unchanged.
+of at most 10 um between tiles. The specification gives the top no
+utilization target, so the cluster's is printed as an ``info`` line (cells
+and macros over the core, and standard cells over the core outside the
+macros) and not judged. The existing targets ``tile-floorplan-check`` and
+its fault case are unchanged.
 
 Static drop
 -----------
@@ -384,6 +392,12 @@ unannotated, all outputs of the clock tree's dummy loads):
 - Skew: 55.0 ps at SS and 41.4 ps at FF inside each tile. Across the
   cluster 96.3 ps at SS (450.0 to 546.3 ps, all of it the top's; the tiles'
   registers 465.6 to 533.3 ps) and 63.6 ps at FF. Both pass.
+- Skew at TT (run 021, the same databases, after the check gained the
+  typical corner): 46.3 ps inside each tile and 74.4 ps across the cluster
+  (334.3 to 408.6 ps, all of it the top's); the typical session's own items
+  gave setup +138.1 ps and hold +16.9 ps. The cluster's layout check now
+  also prints its utilization, which has no target: 78.0% of the core with
+  the macros, and standard cells on 12.8% of the core outside them.
 - SLVT share 0% in each tile and the top; every layout target met.
 - Static drop at 1.25 times the workload's power (the top 9.71 mW from its
   simulated activity, each tile 7.3 to 7.6 mW): tile 2.52 mV plus top

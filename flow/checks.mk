@@ -83,7 +83,7 @@ own-flat-timing: $(OWN_SESSIONS)
 	  dir=$(OWN)/flat_timing/$$session; \
 	  test "$$(grep -cE '^(PASS|FAIL)  (parasitics|setup|hold) ' $$dir/session.log)" = 3 || { echo "FAIL  $$session: items missing"; exit 1; }; \
 	done
-	@! grep -h '^FAIL' $(OWN)/flat_timing/*/session.log
+	@! grep -h '^FAIL' $(foreach session,func_slow func_fast shift_slow shift_fast,$(OWN)/flat_timing/$(session)/session.log)
 	@echo "own-flat-timing: setup and hold met in both modes at both corners"
 
 # A copy of the cluster whose tile u_tile3 has no parasitics must fail on them.
@@ -95,24 +95,30 @@ own-flat-timing-fault:
 	! grep -E '^FAIL  parasitics .*u_tile[0-24-7] ' $(OWN)/flat_timing_fault/session.log
 
 # SKEW
-# From the clock arrivals of the functional sessions at both corners.
-own-skew: own-flat-session-func-slow own-flat-session-func-fast
+# From the clock arrivals of the functional sessions at the three corners of
+# the sign-off. The typical session is read for its arrivals only.
+own-skew: own-flat-session-func-slow own-flat-session-func-typical own-flat-session-func-fast
 	mkdir -p $(OWN)/skew
 	tclsh scripts/check_skew.tcl "$(OWN_CONSTRAINTS)" $(OWN)/flat_timing/func_slow/arrivals.txt \
-	  $(OWN)/flat_timing/func_fast/arrivals.txt 2>&1 | tee $(OWN)/skew/check.log; exit $${PIPESTATUS[0]}
+	  $(OWN)/flat_timing/func_typical/arrivals.txt $(OWN)/flat_timing/func_fast/arrivals.txt \
+	  2>&1 | tee $(OWN)/skew/check.log; exit $${PIPESTATUS[0]}
 
 # A tile netlist whose first leaf clock buffer is a delay cell must fail the
-# tile skew of every copy.
+# tile skew of every copy; the same arrivals, with two corners missing, must
+# fail on its inputs.
 own-skew-fault:
 	mkdir -p $(OWN)/skew_fault
 	sed -E '0,/BUFx12_ASAP7_75t_L clkbuf_leaf_/s//HB4xp67_ASAP7_75t_R clkbuf_leaf_/' $(OWN_TILE_NETLIST) > $(OWN)/skew_fault/ldpc_tile.v
 	! cmp -s $(OWN_TILE_NETLIST) $(OWN)/skew_fault/ldpc_tile.v
 	$(call own_flat_session,$(OWN)/skew_fault,slow,func,$(OWN)/skew_fault/ldpc_tile.v,$(call own_tile_spefs))
-	if tclsh scripts/check_skew.tcl "$(OWN_CONSTRAINTS)" $(OWN)/skew_fault/arrivals.txt > $(OWN)/skew_fault/check.log; then \
+	if SKEW_CORNERS=slow tclsh scripts/check_skew.tcl "$(OWN_CONSTRAINTS)" $(OWN)/skew_fault/arrivals.txt > $(OWN)/skew_fault/check.log; then \
 	  echo "own-skew-fault: the check passed a tile with a delay cell in its clock tree"; exit 1; fi
 	cat $(OWN)/skew_fault/check.log
 	test "$$(grep -c '^FAIL  tile skew u_tile[0-7] slow' $(OWN)/skew_fault/check.log)" = 8
 	! grep -q '^FAIL  \(inputs\|clock\)' $(OWN)/skew_fault/check.log
+	if tclsh scripts/check_skew.tcl "$(OWN_CONSTRAINTS)" $(OWN)/skew_fault/arrivals.txt > $(OWN)/skew_fault/corners.log; then \
+	  echo "own-skew-fault: the check passed with the typical and fast corners missing"; exit 1; fi
+	grep '^FAIL  inputs: no arrivals for the corner(s) typical, fast; read: slow$$' $(OWN)/skew_fault/corners.log
 
 # SLVT SHARE
 own-slvt:
@@ -144,7 +150,7 @@ own-layout:
 	  case $$level in tile) database=$(OWN_TILE_DATABASE);; cluster) database=$(OWN_CLUSTER_DATABASE);; esac; \
 	  CHECK_ROUTED=1 CHECK_DATABASE=$$database CHECK_SETTINGS=flow/ldpc_$$level/settings.tcl \
 	    $(OWN_OPENROAD) scripts/check_floorplan.tcl > $(OWN)/layout/$$level.log 2>&1 || status=1; \
-	  echo "$$level ($$database)"; grep -E '^(PASS|FAIL)|Error' $(OWN)/layout/$$level.log; \
+	  echo "$$level ($$database)"; grep -E '^(PASS|FAIL|info)|Error' $(OWN)/layout/$$level.log; \
 	done; exit $$status
 
 # A cluster with tile u_tile2 moved 20 um east must fail on the channel

@@ -92,6 +92,12 @@ if {[dict exists $targets utilization]} {
     [format "%.1f%% of the core, the target is %.0f%% to %.0f%%" [expr {100 * $core_utilization}] [expr {100 * $low}] [expr {100 * $high}]]
   result [expr {[info exists utilization] && abs($utilization - 0.5) < 1e-9}] "utilization setting" \
     "the flow sizes the core for [expr {[info exists utilization] ? 100 * $utilization : "no"}]%, the target is 50%"
+} else {
+  # The top has no utilization target: its standard-cell density is
+  # reported over the core outside the macros, and not judged.
+  set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
+  puts [format "info  utilization: %.1f%% of the core with the macros; standard cells %.1f%% of the core outside them; no target for this level" \
+    [expr {100 * $core_utilization}] [expr {100 * $cell_area / $free_area}]]
 }
 if {[dict get $targets square]} {
   result [expr {[$die dx] == [$die dy] && [$core dx] == [$core dy]}] squareness \

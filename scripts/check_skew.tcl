@@ -1,6 +1,10 @@
-# Usage: tclsh scripts/check_skew.tcl "SDC ..." ARRIVALS ..., with each ARRIVALS file from scripts/flat_timing.tcl
+# Usage: [SKEW_CORNERS="slow typical fast"] tclsh scripts/check_skew.tcl "SDC ..." ARRIVALS ...,
+# with each ARRIVALS file from scripts/flat_timing.tcl. Every corner named in
+# SKEW_CORNERS (by default the three of the sign-off) must come in exactly one file.
 lassign $argv constraints
 set files [lrange $argv 1 end]
+set wanted_corners {slow typical fast}
+if {[info exists ::env(SKEW_CORNERS)]} { set wanted_corners $::env(SKEW_CORNERS) }
 set tile_limit 80.0              ;# ps, spread of the registers of one tile
 set cluster_limit 100.0          ;# ps, spread of every dec_clk register of the cluster
 
@@ -34,6 +38,7 @@ if {[llength $limited]} {
 }
 
 # SKEW BY CORNER
+set corners_read {}
 foreach path $files {
   if {![file exists $path]} {
     item 0 inputs "$path is missing"
@@ -46,6 +51,11 @@ foreach path $files {
     item 0 inputs "$path has no corner line"
     exit 1
   }
+  if {$corner in $corners_read} {
+    item 0 inputs "corner $corner comes in more than one file"
+    exit 1
+  }
+  lappend corners_read $corner
   set groups [dict create]
   set srams {}
   set unclocked {}
@@ -98,5 +108,12 @@ foreach path $files {
     puts [format "info  SRAM clock %s %s: %.1f ps, %+.1f ps from the registers' mean" $pin $corner $latency \
       [expr {$latency - [tcl::mathop::+ {*}$all] / [llength $all]}]]
   }
+}
+set missing {}
+foreach corner $wanted_corners {
+  if {$corner ni $corners_read} { lappend missing $corner }
+}
+if {[llength $missing]} {
+  item 0 inputs "no arrivals for the corner(s) [join $missing {, }]; read: [join $corners_read {, }]"
 }
 exit [expr {$failures ? 1 : 0}]

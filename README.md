@@ -35,8 +35,8 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 | tile cells | about 25,000 | 31,892 synthesized (28,959 logic) | 003 |
 | top cells | about 12,000 | 13,107 synthesized (sign-off count) | 013 |
 | throughput | 63.9 values a cycle (limit) | 56.89 (one buffer a tile; open) | bench |
-| skew in a tile | 80 ps | 55.0 ps at SS, 41.4 ps at FF (own check, flat, in the routed cluster) | 019 |
-| skew across the cluster | 100 ps | 96.3 ps at SS, 63.6 ps at FF over the flat arrivals of all 24,916 registers (own check) | 019 |
+| skew in a tile | 80 ps | 55.0 ps at SS, 46.3 ps at TT, 41.4 ps at FF (own check, flat, in the routed cluster) | 019, 021 |
+| skew across the cluster | 100 ps | 96.3 ps at SS, 74.4 ps at TT, 63.6 ps at FF over the flat arrivals of all 24,916 registers (own check) | 019, 021 |
 | idle power | at most 15% of full load | 3.95 of 69.77 mW standard-cell power (5.7%), routed netlist and parasitics | 019 |
 | quarter-load power | at most 40% of full load | 22.94 mW (32.9%) | 019 |
 | SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 019 |
@@ -87,7 +87,9 @@ Closed:
   modes at SS and FF (hold +3.5 ps at FF); skew 55.0 ps at SS inside each
   tile and 96.3 ps across the cluster (the tiles lined up by the centre of
   their register range, which put the 102.9 ps of run 017 inside the top's
-  own span); SLVT 0%; every layout target; scan shift through all 19
+  own span), and at TT 46.3 and 74.4 ps (run 021, the same databases,
+  once the skew check took all three corners); SLVT 0%; every layout
+  target; scan shift through all 19
   chains, SRAM enables and BIST; idle power 5.7% and quarter load 32.9% of
   full load; static drop at 1.25 times the workload's power 1.67% on VDD
   and 1.66% on VSS (3% wanted).
@@ -120,7 +122,7 @@ fail once on a bad input through its fault target.
 | floorplan and scan targets of the placed tile | `make check-floorplan` | `make check-floorplan-fault` (pins moved north) |
 | flow stage checks (unconstrained endpoint, unmatched constraint, illegal macro, open supply) | `make tile-place` | cases recorded in `doc/flow.rst` |
 | flat timing across the hierarchy (sta, both netlists, SPEF by -path) | `make own-flat-timing` | `make own-flat-timing-fault` (a tile without SPEF) |
-| skew in each tile and across the cluster | `make own-skew` | `make own-skew-fault` (a delay cell in a tile's clock tree) |
+| skew in each tile and across the cluster, at SS, TT and FF | `make own-skew` | `make own-skew-fault` (a delay cell in a tile's clock tree; two corners missing) |
 | SLVT share per level and for the cluster | `make own-slvt` | `make own-slvt-fault` (an all-SLVT tile) |
 | layout targets of the routed levels | `make own-layout` | `make own-layout-fault` (a tile moved 20 um, a wire on M7) |
 | static drop of tile and top at 1.25 x peak power | `make own-ir` | `make own-ir-fault` (ten times the power) |
