@@ -1154,10 +1154,30 @@ ranges 2.2 ps apart after its one delay buffer, and the same edits in run
 017 came out 13.7 ps apart once routed. So
 ``flow/ldpc_cluster/eco_hold.tcl`` (``make cluster-eco-hold``) reads
 ``6_eco.odb`` with ``6_eco.spef`` at both corners, lines the tiles up once
-more as in step 2 of the ECO, repairs hold with the 10 ps margin and the
-scan_en case lifted, and then legalizes and routes the whole block again as
-the ECO does. It writes ``6_eco_hold.odb``
-and ``reports/eco_hold.txt``. Finish reads ``6_eco_hold.odb``.
+more as in step 2 of the ECO, delays a top gate group that comes out
+ahead of every other register (below), lines the tiles up again on the
+top's new range, repairs hold with the 10 ps margin and the scan_en case
+lifted, and then legalizes and routes the whole block again as the ECO
+does. It writes ``6_eco_hold.odb`` and ``reports/eco_hold.txt``. Finish
+reads ``6_eco_hold.odb``.
+
+The early gate group (``flow/ldpc_cluster/gate_alignment.tcl``): the clock
+tree stage lines the gate groups up on parasitics estimated from placement,
+and once routed one group can arrive ahead of every other register of the
+cluster. In run 019 the 192 registers behind the clone of the dispatch's
+broadcast gate arrived at 450.0 to 462.4 ps at SS, the next register of the
+top at 464.8 ps and the first of a tile at 465.6 ps, so that this group
+alone made the low end of the skew across the cluster (96.3 ps, run 021).
+The group with the earliest register is delayed, one delay buffer (BUFx2)
+in front of its gate's clock pin for each step, while all its registers lie
+before every other register and its earliest is more than half a step
+(17.5 ps) ahead of them, and while the worst setup slack of the paths that
+its registers launch is at least the setup margin plus one step. The
+registers that it captures into arrive later, and hold is repaired after
+this step. The second tile alignment's finer step, the clock buffer that is
+removed again when it does not bring the centres closer, had not been
+reached before; its buffer is now found as the driver of its loads, since
+``insert_buffer`` appends a number to the name that it is given.
 
 In run 019 the hold stage found the centres 13.8 ps apart, the tiles early,
 and put one delay buffer in front of the tile trunk, which left them 5.9 ps

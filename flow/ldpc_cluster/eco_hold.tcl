@@ -31,6 +31,15 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/ldpc_cluster/tile_alignment.tcl
 lassign [align_tiles eco_hold] before after aligned
 
+# EARLY GATE GROUP
+# A top gate group that comes out ahead of every other register is delayed
+# (see flow/ldpc_cluster/gate_alignment.tcl), and the tiles are lined up
+# again on the top's new range.
+source flow/ldpc_cluster/gate_alignment.tcl
+set gate_delays [delay_early_gates eco_hold_gate_delay]
+lassign [align_tiles eco_hold_again] again_before after again_aligned
+incr aligned $again_aligned
+
 # HOLD
 # The first ECO repairs hold before its route, when the nets that its clock
 # buffers split have no parasitics and count as wires without load. Their
@@ -49,4 +58,5 @@ set eco_stage eco_hold
 source flow/ldpc_cluster/eco_route.tcl
 set report [open $build/reports/eco_hold.txt a]
 puts $report [format "centre of the top's register range minus the tiles' %.1f ps at SS before the hold stage, %.1f after its buffers (%d)" $before $after $aligned]
+puts $report "delay buffers in front of an early top gate group: $gate_delays"
 close $report

@@ -120,7 +120,14 @@ proc align_tiles {prefix} {
       incr count
       puts [format "%s_fine: one %s, %.1f ps short at SS" $branch $::clock_buffer $next]
     } else {
-      set fine [$::block findInst ${branch}_fine]
+      # The buffer is found as the driver of its loads, since insert_buffer
+      # appends a number to the name that it is given.
+      set load [lindex $loads 0]
+      set load_inst [$::block findInst [file dirname $load]]
+      set fine [[[[$load_inst findITerm [file tail $load]] getNet] getFirstOutput] getInst]
+      if {[[$fine getMaster] getName] ne $::clock_buffer} {
+        error "the fine step's buffer in front of [lindex $loads 0] is [$fine getName], a [[$fine getMaster] getName]"
+      }
       set input [[$fine findITerm A] getNet]
       set output [[$fine findITerm Y] getNet]
       foreach iterm [$output getITerms] {
