@@ -1,6 +1,8 @@
 # TOOLS
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+# The stage scripts read the kit through the environment.
+export FLOW_HOME
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
