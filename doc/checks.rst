@@ -404,11 +404,36 @@ unannotated, all outputs of the clock tree's dummy loads):
   9.18 mV, 1.67% of 0.7 V, on VDD, and 2.15 plus 9.47 mV, 1.66%, on VSS,
   under 3%.
 
+Routed cluster of run 022
+=========================
+
+``make own-checks`` and ``make own-checks-fault`` ran on the routed tile of
+run 016 and the cluster of run 022, whose hold stage delays the broadcast
+gate's clone, with the workload's activity from the simulation of that
+cluster's netlist (413 of 1,054,886 pins unannotated):
+
+- Flat timing: every item passes in both modes at SS and FF. Hold is
+  +29.1 ps at SS and +4.0 ps at FF in the functional mode (from scan_in[2]
+  into a tile's scan input, as in run 019), +51.8 and +13.4 ps in the
+  shift mode, and setup +9.8 ps at SS (inside the tile).
+- Skew at SS, TT and FF: 55.0, 46.3 and 41.4 ps inside each tile; 80.9,
+  65.9 and 59.6 ps across the cluster, all of it the top's span (464.7 to
+  545.6 ps at SS; the tiles' registers 466.7 to 533.5 ps).
+- SLVT share 0% in each tile and the top; every layout target met.
+- Static drop at 1.25 times the workload's power: tile 2.52 mV plus top
+  9.18 mV, 1.67% of 0.7 V, on VDD, and 2.15 plus 9.46 mV, 1.66%, on VSS.
+
+``make own-checks-fault`` on the same inputs: every fault case failed as it
+should, the new one too (``FAIL  inputs: no arrivals for the corner(s)
+typical, fast; read: slow``).
+
 Open items
 ==========
 
-- Skew across the cluster passes on run 019 with 3.7 ps to spare at SS. It
-  is now the top's own span, which the tile alignment does not reduce.
+- Skew across the cluster passes on run 022 with 19.1 ps to spare at SS.
+  It is the top's own span, whose high end is a few registers on the
+  ungated tree (the reset synchronizer's first stage at 545.6 ps, the
+  result rows' bus registers), which no stage moves earlier.
 - The drop figures of the earlier sections use the stand-in activity. Those
   of runs 013 and 017 rest on simulated activity for the tiles alone, and
   those of run 019 for tiles and top.

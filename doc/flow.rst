@@ -1186,6 +1186,16 @@ the other way. It added 39 hold buffers for 31 endpoints at FF (worst
 at SS, with the tiles' registers (465.6 to 533.3 ps) inside the top's
 (450.0 to 546.3 ps), against 102.9 ps in run 017.
 
+In run 022 the hold stage made the same first alignment, then put one
+delay buffer in front of the broadcast gate's clone (its registers 448.4 to
+460.9 ps at SS on the ECO's parasitics, every other register from 463.3 ps,
+the worst setup slack of their paths 126.5 ps); the next group overlapped
+the others, and the second alignment found the centres 1.6 ps apart and
+kept no buffer. It added 55 hold buffers for 47 endpoints at FF (worst
+-11.6 ps). The flat check read the skew across the cluster as 80.9 ps at
+SS (top 464.7 to 545.6 ps, tiles 466.7 to 533.5 ps), and sign-off gave
+setup +22.6 ps at SS and hold +9.6 ps at FF.
+
 Finish
 ------
 

@@ -237,7 +237,11 @@ The figures below come from ``make -k own-sims THREADS=3`` on the tile's
 routed netlist (runs 012, 016 and 020 give the same ``final.v``, SHA-256
 07524cec...) and the routed cluster of run 019 (``final.odb``, SHA-256
 2cf6d26b..., with its ``final.spef``). The scan, bench and SRAM rows read
-the same as on the clusters of runs 013 and 017.
+the same as on the clusters of runs 013 and 017. On the routed cluster of
+run 022 (``final.odb`` SHA-256 d5dc2047..., one delay buffer and 16 hold
+buffers more), ``make -k own-sims THREADS=4`` gave the same results and
+fault cases, with standard cells at 3.953, 22.941 and 69.772 mW (5.7% and
+32.9%) and 413 of 1,054,886 pins unannotated.
 
 .. list-table::
    :header-rows: 1

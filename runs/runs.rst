@@ -243,3 +243,25 @@ review or a failing test, named in its commit.
      - 0
      - 76,512 with macros
      - 020_clean_make_signoff.rst
+   * - 021
+     - 4ccdd2d
+     - cluster
+     - own skew check at SS, TT and FF on the layouts of runs 016 and 019: TT 46.3 ps in each tile and 74.4 ps across the cluster; the low end of the SS skew is one gate group
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 021_skew_three_corners.rst
+   * - 022
+     - 35abb3e
+     - cluster
+     - ECO and hold stage with the early gate group delayed, finish, GDS and whole sign-off (OPEN on the throughput goal alone); skew across the cluster 80.9 ps at SS
+     - +22.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 76,513 with macros
+     - 022_cluster_early_gate.rst

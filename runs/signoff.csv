@@ -8,19 +8,19 @@ ldpc_cluster,bench_sram_enable_pct_quarter,6.25
 ldpc_cluster,bench_values_per_cycle,56.89
 ldpc_cluster,bench_workload_from_ns,103.5
 ldpc_cluster,bench_workload_to_ns,1255.5
-ldpc_cluster,cell_area_um2,2997.11
+ldpc_cluster,cell_area_um2,2998.35
 ldpc_cluster,core_area_um2,98130.8
 ldpc_cluster,die_area_um2,99850.5
 ldpc_cluster,excepted_endpoints,567
 ldpc_cluster,exceptions,9
-ldpc_cluster,hold_slack_ns,0.00898
+ldpc_cluster,hold_slack_ns,0.009572
 ldpc_cluster,max_delays_ns,1.5
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,81.9591
-ldpc_cluster,setup_slack_ns,0.021024
+ldpc_cluster,power_mw,81.9601
+ldpc_cluster,setup_slack_ns,0.022591
 ldpc_cluster,synth_cells,13107
 ldpc_cluster,timed_endpoints,22125
-ldpc_cluster,wire_length_um,316280
+ldpc_cluster,wire_length_um,316243
 ldpc_tile,bench_cycles,1292
 ldpc_tile,bench_cycles_per_frame,35
 ldpc_tile,cell_area_um2,4433.87

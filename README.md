@@ -9,14 +9,14 @@ LDPC code (length 256, 48 checks, column weight 3, row weight 16) in at most
 dispatches frames round-robin and releases the decisions in order on a 64-bit
 output. Both levels are built from a clean checkout to GDS by `make signoff`
 (runs 016 and 020). The tile is signed off (SIGNOFF PASS, runs 012, 016 and
-020); the cluster after its ECO and hold stages (run 019) has a whole
+020); the cluster after its ECO and hold stages (run 022) has a whole
 sign-off run with every check passed and one item open, the throughput goal,
 and meets every target of our own checks: see Status.
 
 ![Routed tile](doc/images/tile_routed.png)
 
 *The routed tile after its ECO, 91.5 um square, pins on its south edge (run
-012). The routed cluster of run 019 is in `doc/images/cluster_routed.png`,
+012). The routed cluster of run 022 is in `doc/images/cluster_routed.png`,
 its placement in `doc/images/cluster_placed.png`.*
 
 ## Targets and results
@@ -29,41 +29,44 @@ verdicts and their figures are in `runs/signoff.csv` and the run records.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | dec_clk, tile | 1.0 GHz | sign-off PASS: setup +9.8 ps at SS, hold +12.8 ps at FF | 012, 016, 020 |
-| dec_clk, cluster | 1.0 GHz | sign-off OPEN (goals only): setup +21.0 ps at SS, hold +9.0 ps at FF | 019 |
+| dec_clk, cluster | 1.0 GHz | sign-off OPEN (goals only): setup +22.6 ps at SS, hold +9.6 ps at FF | 022 |
 | tile outline | square, 50% | 91.53 um square, 50.8% placed, 53.3% after the ECO | 002, 012 |
 | cluster outline | rows of four tiles, channels at most 10 um | 408.2 x 244.6 um die, 9.99 um channels | 004 |
 | tile cells | about 25,000 | 31,892 synthesized (28,959 logic) | 003 |
 | top cells | about 12,000 | 13,107 synthesized (sign-off count) | 013 |
 | throughput | 63.9 values a cycle (limit) | 56.89 (one buffer a tile; open) | bench |
-| skew in a tile | 80 ps | 55.0 ps at SS, 46.3 ps at TT, 41.4 ps at FF (own check, flat, in the routed cluster) | 019, 021 |
-| skew across the cluster | 100 ps | 96.3 ps at SS, 74.4 ps at TT, 63.6 ps at FF over the flat arrivals of all 24,916 registers (own check) | 019, 021 |
-| idle power | at most 15% of full load | 3.95 of 69.77 mW standard-cell power (5.7%), routed netlist and parasitics | 019 |
-| quarter-load power | at most 40% of full load | 22.94 mW (32.9%) | 019 |
-| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 019 |
-| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and the routed cluster's netlist) | 019 |
-| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.67% on VDD, 1.66% on VSS (own check, with the simulated activity of tiles and top) | 019 |
+| skew in a tile | 80 ps | 55.0 ps at SS, 46.3 ps at TT, 41.4 ps at FF (own check, flat, in the routed cluster) | 022 |
+| skew across the cluster | 100 ps | 80.9 ps at SS, 65.9 ps at TT, 59.6 ps at FF over the flat arrivals of all 24,916 registers (own check) | 022 |
+| idle power | at most 15% of full load | 3.95 of 69.77 mW standard-cell power (5.7%), routed netlist and parasitics | 022 |
+| quarter-load power | at most 40% of full load | 22.94 mW (32.9%) | 022 |
+| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 022 |
+| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and the routed cluster's netlist) | 022 |
+| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.67% on VDD, 1.66% on VSS (own check, with the simulated activity of tiles and top) | 022 |
 | SLVT share | at most 25% | 0% (no SLVT cell is used) | 003, 009 |
 | tile DRC and LVS | clean | clean (drc and lvs pass) | 012 |
 | tile power, its own workload | - | 7.11 mW (sign-off power) | 012 |
-| cluster power | - | 81.96 mW (sign-off power, each tile at its own 7.11 mW); 75.42 mW from the cluster's own workload on its netlist (own check) | 019 |
-| cluster DRC and LVS | clean | clean (drc and lvs pass; the bank is a black box without layout) | 019 |
+| cluster power | - | 81.96 mW (sign-off power, each tile at its own 7.11 mW); 75.42 mW from the cluster's own workload on its netlist (own check) | 022 |
+| cluster DRC and LVS | clean | clean (drc and lvs pass; the bank is a black box without layout) | 022 |
 
 ## Status
 
 The tile is signed off. The cluster's sign-off is OPEN: every check passes
 and the throughput goal stays open against a limit that misstates the
 requirements. Every target of our own checks is met on the cluster of run
-019. RTL is frozen at commit 1ab7996: later RTL changes need a reason from a
+022. RTL is frozen at commit 1ab7996: later RTL changes need a reason from a
 report, a review or a failing test.
 
 Closed:
 
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
   sign-off command on each and then our own simulations and checks: run 016
-  (2 h 45 min at 10 threads), and run 020 with the flow and check scripts
-  of this revision (5 h 1 min at 8 threads beside other runs), which gave
-  the same tile and the same cluster layout as run 019, tile PASS, cluster
-  OPEN on the throughput goal alone, and every own check passed.
+  (2 h 45 min at 10 threads), and run 020 at 5deaf54 (5 h 1 min at 8
+  threads beside other runs), which gave the same tile and the same cluster
+  layout as run 019, tile PASS, cluster OPEN on the throughput goal alone,
+  and every own check passed. Since run 020 the cluster's ECO and hold
+  stages have changed (the early gate group of run 022); run 022 ran them
+  through `make cluster-final` from the routed database of run 016, and
+  the clean rebuild has not been repeated with them.
 - Both levels are placed on their designed floorplans within the placement
   target (runs 002 and 004).
 - All twelve cluster bench runs and the nine tile bench runs pass, with
@@ -75,24 +78,24 @@ Closed:
   PASS on the routed tile after its ECO stage (run 012, recorded in
   `runs/signoff.csv`), with setup +9.8 ps at SS and hold +12.8 ps at FF, and
   the same figures again from clean checkouts (runs 016 and 020).
-- The cluster closes timing after its ECO and hold stages (run 019): the ECO
+- The cluster closes timing after its ECO and hold stages (run 022): the ECO
   repairs the clock slew, the output slew and hold of run 013 and routes the
   whole block again from its guides; the hold stage lines the tiles' clock
-  up with the top's registers on the ECO's extracted parasitics, repairs
-  hold once more and routes again. Its whole sign-off run gave `SIGNOFF OPEN
-  ldpc_cluster (not signed off): 28 passed; open: goals`, recorded in
-  `runs/signoff.csv`, with setup +21.0 ps at SS, hold +9.0 ps at FF, no
-  router marker, and drc and lvs passing.
-- Our own checks on run 019: flat timing across the hierarchy passes in both
-  modes at SS and FF (hold +3.5 ps at FF); skew 55.0 ps at SS inside each
-  tile and 96.3 ps across the cluster (the tiles lined up by the centre of
-  their register range, which put the 102.9 ps of run 017 inside the top's
-  own span), and at TT 46.3 and 74.4 ps (run 021, the same databases,
-  once the skew check took all three corners); SLVT 0%; every layout
-  target; scan shift through all 19
-  chains, SRAM enables and BIST; idle power 5.7% and quarter load 32.9% of
-  full load; static drop at 1.25 times the workload's power 1.67% on VDD
-  and 1.66% on VSS (3% wanted).
+  up with the top's registers on the ECO's extracted parasitics, delays the
+  one top gate group that arrived ahead of every other register (the
+  broadcast gate's clone, one delay buffer), lines the tiles up again,
+  repairs hold once more and routes again. Its whole sign-off run gave
+  `SIGNOFF OPEN ldpc_cluster (not signed off): 28 passed; open: goals`,
+  recorded in `runs/signoff.csv`, with setup +22.6 ps at SS, hold +9.6 ps
+  at FF, no router marker, and drc and lvs passing.
+- Our own checks on run 022: flat timing across the hierarchy passes in both
+  modes at SS and FF (hold +4.0 ps at FF); skew at SS, TT and FF (the check
+  takes all three corners since run 021) 55.0, 46.3 and 41.4 ps inside each
+  tile and 80.9, 65.9 and 59.6 ps across the cluster (96.3 ps at SS in run
+  019, whose low end was the broadcast gate's clone alone); SLVT 0%; every
+  layout target; scan shift through all 19 chains, SRAM enables and BIST;
+  idle power 5.7% and quarter load 32.9% of full load; static drop at 1.25
+  times the workload's power 1.67% on VDD and 1.66% on VSS (3% wanted).
 - The power ratios are measured with the top's own activity: each power run
   is recorded at the cluster's ports in Verilator and replayed in Icarus on
   the same netlist, which must give the recorded outputs at every dec_clk
@@ -104,8 +107,10 @@ Open, with the reason (`signoff/pending` carries the sign-off items):
 - Throughput is 56.89 values a cycle against the limit of 63.9. The sizing
   rule of the specification chose one buffer a tile, for which the
   requirements accept about 57; the limit assumes two or three buffers.
-- Weaknesses we know of: the skew across the cluster has 3.7 ps to spare at
-  SS, all of it the top's own span; flat hold at FF has 3.5 ps; the top's
+- Weaknesses we know of: flat hold at FF has 4.0 ps (a scan input port's
+  path into a tile); the skew across the cluster (19.1 ps to spare at SS)
+  is the top's own span, whose high end is a few registers on the ungated
+  tree (the reset synchronizer, the result rows' bus registers); the top's
   activity comes from a second simulator with the tile as its RTL, tied to
   the Verilator run at the ports only (`doc/netlist_simulations.rst`, Not
   covered).
