@@ -8,7 +8,8 @@ LDPC code (length 256, 48 checks, column weight 3, row weight 16) in at most
 32 cycles. The cluster takes 64 channel values a cycle on a valid/ready input,
 dispatches frames round-robin and releases the decisions in order on a 64-bit
 output. Both levels are built from a clean checkout to GDS by `make signoff`
-(runs 016 and 020). The tile is signed off (SIGNOFF PASS, runs 012, 016 and
+(runs 016 and 020; the cluster's hold stage has changed since, and run 022
+ran it through make from run 016's routed database). The tile is signed off (SIGNOFF PASS, runs 012, 016 and
 020); the cluster after its ECO and hold stages (run 022) has a whole
 sign-off run with every check passed and one item open, the throughput goal,
 and meets every target of our own checks: see Status.
