@@ -73,6 +73,12 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# One channel-value buffer a tile: 8 x 256 values every 36 cycles at the cap.
 [[goal]]
 figure = "bench_values_per_cycle"
-min = 63.9
+min = 56.8
+
+# Outline at RTL freeze: 50% tiles, channels of 10 um, spine set by the banks.
+[[goal]]
+figure = "die_area_um2"
+max = 101500

@@ -20,3 +20,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: square at 50% of the placed cell area.
+[[goal]]
+figure = "die_area_um2"
+max = 8950
