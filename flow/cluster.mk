@@ -136,7 +136,8 @@ $(CLUSTER_BUILD)/6_route.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_1_grt.odb
 cluster-eco: $(CLUSTER_BUILD)/6_eco.odb
 
 $(CLUSTER_BUILD)/6_eco.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef \
-    flow/ldpc_cluster/eco.tcl flow/ldpc_cluster/eco_route.tcl flow/ldpc_cluster/tile_alignment.tcl $(CLUSTER_ROUTE_COMMON))
+    flow/ldpc_cluster/eco.tcl flow/ldpc_cluster/eco_route.tcl flow/common/eco_pins.tcl flow/ldpc_cluster/tile_alignment.tcl \
+    $(CLUSTER_ROUTE_COMMON))
 	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/eco.log flow/ldpc_cluster/eco.tcl
 
 $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb ;
@@ -147,8 +148,8 @@ $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb ;
 cluster-eco-hold: $(CLUSTER_BUILD)/6_eco_hold.odb
 
 $(CLUSTER_BUILD)/6_eco_hold.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_eco.odb $(CLUSTER_BUILD)/6_eco.spef \
-    flow/ldpc_cluster/eco_hold.tcl flow/ldpc_cluster/eco_route.tcl flow/ldpc_cluster/tile_alignment.tcl \
-    flow/ldpc_cluster/gate_alignment.tcl $(CLUSTER_ROUTE_COMMON))
+    flow/ldpc_cluster/eco_hold.tcl flow/ldpc_cluster/eco_route.tcl flow/common/eco_pins.tcl \
+    flow/ldpc_cluster/tile_alignment.tcl flow/ldpc_cluster/gate_alignment.tcl $(CLUSTER_ROUTE_COMMON))
 	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/eco_hold.log flow/ldpc_cluster/eco_hold.tcl
 
 $(CLUSTER_BUILD)/6_eco.spef: $(CLUSTER_BUILD)/6_eco.odb ;

@@ -121,7 +121,7 @@ TILE_VT := R L
 tile-final: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/reports/final.png
 
 $(TILE_BUILD)/final.odb: $(call tile_stamps,$(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef flow/ldpc_tile/eco.tcl \
-    constraints/ldpc_tile.sdc $(TILE_SETTINGS) $(TILE_ROUTE_COMMON))
+    flow/common/eco_pins.tcl constraints/ldpc_tile.sdc $(TILE_SETTINGS) $(TILE_ROUTE_COMMON))
 	$(TILE_STAGE) -log $(TILE_BUILD)/eco.log flow/ldpc_tile/eco.tcl
 
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef $(TILE_BUILD)/final.v: $(TILE_BUILD)/final.odb ;

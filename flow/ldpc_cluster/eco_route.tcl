@@ -1,3 +1,5 @@
+source flow/common/eco_pins.tcl
+
 # LEGALIZATION
 # Cells that the ECO left alone are locked, so that only new and resized
 # cells move. Those keep the cell padding of the earlier stages while they
@@ -27,13 +29,10 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# Every net on a new, resized or moved cell is counted, and then every net of
-# the block loses its wiring and is routed again from its guides. The router
-# had stopped twice when only the changed nets were routed again: in its
-# third pass, on a pin of a cell that the ECO had not touched (DRT-1231, no
-# access point; runs 014 and 015, first on a flop's SE pin, then, with that
-# flop's nets routed again too, on another flop's D pin). Nets that are not
-# dirty keep the guides of the route stage.
+# Every net on a new, resized or moved cell loses its wiring and is routed
+# again, and so does every net whose old wiring the router would take for a
+# connection to a pin without reaching one of its access points
+# (flow/common/eco_pins.tcl).
 set changed_cells 0
 set added_cells 0
 set touched [dict create]
@@ -55,14 +54,18 @@ foreach inst [$block getInsts] {
   }
 }
 set changed_nets [dict size $touched]
+set at_risk [eco_pins_at_risk $block]
+dict for {name net} $at_risk {
+  dict set touched $name $net
+}
 set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "$eco_stage: $added_cells cells added, $changed_cells resized or moved, $changed_nets nets on changed cells, $rerouted nets routed again"
+puts "$eco_stage: $added_cells cells added, $changed_cells resized or moved, $changed_nets nets on changed cells, [dict size $at_risk] nets for pins at risk, $rerouted nets routed again"
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $build/reports/congestion_$eco_stage.rpt
@@ -88,7 +91,7 @@ extract_corners $build/6_$eco_stage.spef
 corner_report $build $eco_stage
 cluster_clock_report $build $eco_stage
 set report [open $build/reports/$eco_stage.txt a]
-puts $report "cells added $added_cells, resized or moved $changed_cells, nets on changed cells $changed_nets, nets routed again $rerouted"
+puts $report "cells added $added_cells, resized or moved $changed_cells, nets on changed cells $changed_nets, nets for pins at risk [dict size $at_risk], nets routed again $rerouted"
 puts $report "router DRC markers $markers"
 close $report
 puts "router DRC markers $markers"

@@ -2,6 +2,7 @@ source $::env(SETTINGS)
 set corners $repair_corners
 source flow/common/load.tcl
 source flow/common/corner_report.tcl
+source flow/common/eco_pins.tcl
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 read_design $build/6_route.odb
@@ -56,8 +57,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 # LEGALIZATION
 # Cells that the ECO left alone are locked, so that only new and resized
 # cells move. Those are kept one site clear of their neighbours, to give the
-# router room at pins next to them. The first run of this stage lost access
-# to a routed flop's SI pin (DRT-1231), for a cause not found.
+# router room at pins next to them.
 set locked {}
 set movable {}
 foreach inst [$block getInsts] {
@@ -105,20 +105,12 @@ foreach inst [$block getInsts] {
 }
 set changed_nets [dict size $touched]
 
-# The router stopped on the SI pin of this flop in every earlier run of this
-# stage (DRT-1231, no access point), although the ECO had not touched it. Its
-# signal nets are therefore routed again as well.
-foreach name [list {u_result.res_data\[26\]$_DFF_P_}] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no cell $name"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      dict set touched [$net getName] $net
-    }
-  }
+# Nets whose old wiring the router would take for a connection to a pin
+# without reaching one of its access points (flow/common/eco_pins.tcl) are
+# routed again too.
+set at_risk [eco_pins_at_risk $block]
+dict for {name net} $at_risk {
+  dict set touched $name $net
 }
 
 dict for {name net} $touched {
@@ -174,7 +166,7 @@ corner_report $build final
 set report [open $build/reports/final.txt a]
 puts $report "\nscan flops resized [llength $resized]: [join $resized { }]"
 puts $report "cells added $added_cells, resized or moved $changed_cells"
-puts $report "nets rerouted [dict size $touched], $changed_nets of them on changed cells"
+puts $report "nets rerouted [dict size $touched], $changed_nets of them on changed cells, [dict size $at_risk] for pins at risk"
 puts $report "router DRC markers $markers"
 close $report
 puts "router DRC markers $markers"
