@@ -1,9 +1,10 @@
-# Interface: $PYTHON_EXE flow/common/route_picture.py GDS PNG; draws the routing layers M2 to M6 and the pins of the GDS's top cell, with the layer numbers of the platform's map, and writes a PNG.
+# Interface: $PYTHON_EXE flow/common/route_picture.py GDS PNG [WIDTH]; draws the routing layers M2 to M6 and the pins of the GDS's top cell, with the layer numbers of the platform's map, and writes a PNG WIDTH pixels across (1200 by default) with the layout's aspect ratio.
 import sys
 
 import klayout.lay as lay
 
-gds_path, png_path = sys.argv[1:]
+gds_path, png_path = sys.argv[1:3]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -33,6 +34,8 @@ while not layers.at_end():
         node.dither_pattern = 0
     layers.next()
 
-view.zoom_fit()
-view.save_image(png_path, 1200, 1200)
+box = view.active_cellview().layout().top_cell().dbbox()
+height = max(1, round(width * box.height() / box.width()))
+view.zoom_box(box)
+view.save_image(png_path, width, height)
 print(f"picture: {png_path}")
