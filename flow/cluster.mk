@@ -131,8 +131,8 @@ $(CLUSTER_BUILD)/6_route.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_1_grt.odb
 # ECO
 # On the routed database and its extracted parasitics: the tile gates swapped,
 # slow clock sinks buffered, the tiles lined up with the top's registers
-# again, slew, setup and hold repaired, the new cells legalized, and the whole
-# block routed again from its guides.
+# again, slew, setup and hold repaired, the new cells legalized, and the nets
+# of changed cells and of pins at risk routed again.
 cluster-eco: $(CLUSTER_BUILD)/6_eco.odb
 
 $(CLUSTER_BUILD)/6_eco.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef \
@@ -143,8 +143,8 @@ $(CLUSTER_BUILD)/6_eco.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb $
 $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb ;
 
 # The tiles lined up, an early top gate group delayed and hold repaired once
-# more on the parasitics extracted after the ECO's route, and the block routed
-# again.
+# more on the parasitics extracted after the ECO's route, and the changed nets
+# routed again.
 cluster-eco-hold: $(CLUSTER_BUILD)/6_eco_hold.odb
 
 $(CLUSTER_BUILD)/6_eco_hold.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_eco.odb $(CLUSTER_BUILD)/6_eco.spef \
