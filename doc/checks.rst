@@ -39,10 +39,14 @@ missing file fails the check. Before the cluster is routed, ``make
 own-placed-inputs`` writes stand-ins from ``OWN_PLACED_DATABASE`` into
 ``OWN_PLACED_OUT`` (by default ``build/checks/own/placed/``): the netlist
 and parasitics estimated from placement, with ``OWN_PLACED_TREE_BUILT=1``
-for a database that has its clock tree.
+for a database that has its clock tree. The top's clock nets have no
+parasitics in a stand-in from a database without its tree, so the parasitics
+item of flat timing fails there by construction. ``OWN_ACTIVITY=standin``
+takes OpenSTA's propagated default activity in place of a simulation, and
+serves development only.
 
 The flow writes one SPEF a level, extracted once with the platform's rules
-(the kit has one set), and it is read at both corners.
+(the kit has one set), and it is read at every corner.
 
 Checks
 ======
@@ -60,7 +64,7 @@ Checks
    * - ``own-skew``
      - ``scripts/check_skew.tcl``
      - a tile netlist whose first leaf clock buffer is a delay cell
-       (HB4xp67) must fail the tile skew of all eight copies; the same
+       (HB4xp67) must fail the tile skew of all eight copies, and the same
        arrivals alone, with the typical and fast corners missing, must fail
        on its inputs
    * - ``own-slvt``
@@ -97,21 +101,26 @@ whose outputs drive nothing, are counted and not judged. Note that in the flat
 session the mean clock arrival that the constraints' port budgets count from
 is that of every register of the cluster, the tiles' included.
 
+The banks are timed on their one typical view, with the constraints' 10%
+derates on their own delays at both corners. A slack on a path into or out of
+a bank is therefore an estimate.
+
 Skew
 ----
 
 The functional sessions at the three corners of the sign-off (SS, TT, FF)
-write the clock latency of every dec_clk register and SRAM clock pin, taken midway between its early and late
-rising arrival so that the OCV derates cancel. We compute the skew from these
-arrivals, since ``report_clock_skew`` has been seen to misread. Each tile
-must spread by at most 80 ps and all dec_clk registers of the cluster, tile
-and top together, by at most 100 ps. The SRAM clock pins are listed with
-their offset from the mean and are not judged. Each of the three corners
-must come in exactly one arrivals file, or the check fails on its inputs.
-The typical session is run for its arrivals; its setup and hold items are
-printed in its log and are not part of ``own-flat-timing``, which judges SS
-and FF. The shift sessions are not used, because their clock paths are
-those of the functional mode with every gate open.
+write the clock latency of every dec_clk register and SRAM clock pin, taken
+midway between its early and late rising arrival so that the OCV derates
+cancel. We compute the skew from these arrivals, since ``report_clock_skew``
+has been seen to misread. Each tile must spread by at most 80 ps and all
+dec_clk registers of the cluster, tile and top together, by at most 100 ps.
+The SRAM clock pins are listed with their offset from the mean and are not
+judged. Each of the three corners must come in exactly one arrivals file, or
+the check fails on its inputs. The typical session is run for its arrivals.
+Its setup and hold items are printed in its log and are not part of
+``own-flat-timing``, which judges SS and FF. The shift sessions are not used,
+because their clock paths are those of the functional mode with every gate
+open.
 
 The constraints set no ``set_max_transition -clock_path``, so no clock-path
 slew limit applies, and the check prints that line. It fails if either
@@ -129,18 +138,17 @@ every tile counted eight times.
 Layout targets
 --------------
 
-The floorplan check now also reads routed databases. Fill cells are left out
-of the utilization, and on a routed database no signal wire or via may reach
-above the level's top layer (M6 for the tile, M7 for the top, so M8 and M9
-carry only the supply). With ``CHECK_ROUTED=1``, which ``own-layout`` sets,
-a database without routed wires fails. The tile is held to 48% to 55% of its
-core, squareness, its pin side and the clock pin at the centre, and the
-cluster to its pin sides, tile and bank orientation, keep-outs and channels
-of at most 10 um between tiles. The specification gives the top no
-utilization target, so the cluster's is printed as an ``info`` line (cells
-and macros over the core, and standard cells over the core outside the
-macros) and not judged. The existing targets ``tile-floorplan-check`` and
-its fault case are unchanged.
+The layout check is the floorplan check (``scripts/check_floorplan.tcl``)
+run on the routed databases. Fill cells are left out of the utilization, and
+no signal wire or via may reach above the level's top layer (M6 for the tile,
+M7 for the top, so M8 and M9 carry only the supply). With
+``CHECK_ROUTED=1``, which ``own-layout`` sets, a database without routed
+wires fails. The tile is held to 48% to 55% of its core, squareness, its pin
+side and the clock pin at the centre, and the cluster to its pin sides, tile
+and bank orientation, keep-outs and channels of at most 10 um between tiles.
+The specification gives the top no utilization target, so the cluster's is
+printed as an ``info`` line (cells and macros over the core, and standard
+cells over the core outside the macros) and not judged.
 
 Static drop
 -----------
@@ -148,9 +156,10 @@ Static drop
 Power is taken by instance in sta at the typical corner (0.7 V), from the
 flat netlist with both levels' parasitics and the peak workload's activity.
 At least half of the pins must take their activity from the file, because a
-scope that matches nothing would leave every pin at OpenSTA's default.
-Each SRAM is taken at 5 mW. ``scripts/ir_drop.tcl`` sets every instance's
-power times 1.25 and runs ``analyze_power_grid`` on each rail:
+scope that matches nothing would leave every pin at OpenSTA's default. Each
+SRAM is taken at the specification's 5 mW, so the banks' part of the drop is
+an estimate. ``scripts/ir_drop.tcl`` sets every instance's power times 1.25
+and runs ``analyze_power_grid`` on each rail:
 
 - the top on the cluster database, the tiles and banks as blocks drawing
   their total, fed at the bump points of the sign-off configuration
@@ -161,284 +170,131 @@ power times 1.25 and runs ``analyze_power_grid`` on each rail:
 
 The sum of the two worst drops on each rail must be under 3% of 0.7 V
 (21 mV). Scaling the power scales the currents, and the drop of a resistive
-grid fed at fixed voltages is linear in them. We saw it so: doubling the
-power doubled the tile's worst drop (7.26 to 14.5 mV). M8 and M9 have no
-resistance in the platform, which stops the analysis (PSM-0021), so they get
-8.4e-3 and 8.9e-3, the values that the sign-off command's notes (closing,
-asap7) give for the extraction rules. We have not checked them against the
-rules file.
+grid fed at fixed voltages is linear in them. M8 and M9 have no resistance in
+the platform, which stops the analysis (PSM-0021), so they get 8.4e-3 and
+8.9e-3, the values that the sign-off command's notes (closing, asap7) give
+for the extraction rules. We have not checked them against the rules file.
 The analysis adds OpenSTA's own power to the power that is set, so every
 activity in the drop sessions is zeroed and only leakage, a few microwatts a
-tile, is counted twice. Without that, the tile's drop read 235 mV in place
-of 9 mV.
+tile, is counted twice.
 
-Runs
-====
+Results
+=======
 
-No routed cluster exists yet, so the checks ran on two earlier databases of
-the cluster. Their figures exercise the checks and are not sign-off figures.
-
-- tile: ``build/ldpc_tile/final.odb``, ``final.v`` and ``final.spef`` of the
-  first routed run (database SHA-256 ``c3690e35...``), in every run below
-- placed cluster: ``build/ldpc_cluster/4_place.odb`` (SHA-256
-  ``f5778957...``), copied to ``build/checks/own/placed/`` with the
-  stand-ins that ``own-placed-inputs`` wrote from it. The top has no clock
-  tree, and the placement estimate leaves its clock nets without
-  parasitics.
-- cluster with its clock tree: ``build/ldpc_cluster/5_cts.odb`` (SHA-256
-  ``9cf17a20...``), copied to ``build/checks/own/cts/`` with stand-ins
-  written by ``own-placed-inputs OWN_PLACED_TREE_BUILT=1``, which estimate
-  the clock nets too
-- activity: a stand-in with no simulation behind it (``OWN_ACTIVITY=standin``),
-  in which OpenSTA propagates 0.5 toggles a cycle from every input
-
-Flat timing and skew
---------------------
+``make own-checks`` and ``make own-checks-fault`` ran on the routed tile of
+run 016 (whose ``final.v`` is that of runs 012 and 020) and the routed
+cluster of run 022, with the peak workload's activity from the simulation of
+that cluster's netlist (413 of 1,054,886 pins unannotated, netlist
+simulations document, Power ratios). Every check passed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 54 20
 
    * - Item
-     - Placed cluster
-     - Cluster with clock tree
-   * - parasitics
-     - missing on 190 top clock nets
-     - complete
-   * - setup, func SS
-     - -809.2 ps
-     - -127.1 ps (TNS -336.3 ps)
-   * - hold, func SS
-     - -1,225.2 ps
-     - -39.3 ps (TNS -2,826 ps)
-   * - setup, func FF
-     - -100.4 ps
-     - +74.4 ps
-   * - hold, func FF
-     - -465.0 ps
-     - -22.4 ps (TNS -2,816 ps)
-   * - setup, shift SS and FF
-     - +496.3 ps, +472.8 ps
-     - +438.2 ps, +470.0 ps
-   * - hold, shift SS and FF
-     - -268.4 ps, -97.9 ps
-     - +53.4 ps, +11.9 ps
-   * - skew in each tile, SS and FF
-     - 54.7 ps, 41.1 ps
-     - 54.8 ps, 41.1 ps
+     - Run 022
+     - Limit
+   * - flat timing, func, SS
+     - setup +9.8 ps (inside the tile), hold +29.1 ps
+     - at least 0 ps
+   * - flat timing, func, FF
+     - setup +201.4 ps, hold +4.0 ps (scan_in[2] into a tile's scan input)
+     - at least 0 ps
+   * - flat timing, shift, SS and FF
+     - setup +424.3 and +464.1 ps, hold +51.8 and +13.4 ps
+     - at least 0 ps
+   * - flat timing, func, TT (printed, not judged)
+     - setup +136.7 ps, hold +16.5 ps
+     -
+   * - parasitics, every session
+     - no driver with loads lacks parasitics (2,336 drivers without loads
+       and 2,576 port loads across the tile edge not judged)
+     - none
+   * - skew in each tile, SS, TT and FF
+     - 55.0, 46.3 and 41.4 ps
+     - 80 ps
    * - skew across the cluster, SS
-     - 765.7 ps
-     - 144.1 ps (tiles 464.5 to 526.6 ps, top 501.8 to 608.7 ps)
+     - 80.9 ps over 24,916 registers (464.7 to 545.6 ps, all of it the
+       top's span, with the tiles' registers at 466.7 to 533.5 ps)
+     - 100 ps
+   * - skew across the cluster, TT
+     - 65.9 ps (342.1 to 408.1 ps, the top's span, with the tiles'
+       registers at 347.9 to 405.8 ps)
+     - 100 ps
    * - skew across the cluster, FF
-     - 338.8 ps
-     - 81.5 ps
-   * - SRAM clock pins from the registers' mean, SS
-     - -384.4 ps
-     - +20.7 ps (bank 0), +4.2 ps (bank 1)
-
-A session took 5 to 7 minutes, 3.5 to 5 of them reading the eight tile
-SPEFs, and the four sessions with the skew check took 9.3 minutes at three
-at a time.
-
-On the placed cluster the misses come from the missing tree, where dec_clk
-reaches 250 loads unbuffered with a slew of 1.6 ns at SS. With the tree
-built:
-
-- The worst setup paths run from in_valid to the enables of the input
-  stage's clock gates (-127.1 ps). The tile's own update path follows at
-  -6.8 ps in every copy, as in the tile's own report.
-- The worst hold paths run from a tile's res_data register to the capture
-  register of its row in the top (-39.3 ps at SS, -22.4 ps at FF). Only a
-  flat run sees them, because the tile's registers are clocked up to 144 ps
-  before the top's at SS.
-- The tile's skew, 54.8 ps at SS, is 2.6 ps above the tile's own report
-  (52.2 ps), since the tile's clock comes with the slew of the top's gate.
-
-Other checks
-------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Placed cluster
-     - Cluster with clock tree
+     - 59.6 ps (272.6 to 332.2 ps, with the top at 272.6 to 331.3 ps and
+       the tiles' registers at 280.0 to 332.2 ps)
+     - 100 ps
+   * - SRAM clock pins from the registers' mean (info, estimates, since the
+       pins' load comes from the bank's typical view)
+     - -28.4 and -24.4 ps at SS, -27.6 and -23.7 ps at TT, -27.4 and
+       -23.3 ps at FF (banks 0 and 1)
+     -
    * - SLVT share
-     - 0 of 33,531 cells in each tile, 0 of 14,203 in the top, 0 of
-       282,451 in the cluster
-     - 0 of 18,533 in the top, 0 of 286,781 in the cluster
+     - 0 of 33,860 cells in each tile, 0 of 18,838 in the top, 0 of 289,718
+       in the cluster
+     - 25%
    * - layout, tile
-     - every target met: utilization 53.0%, die 93.690 um square, 321 pins
-       south, signal wires on M1 to M6
-     - the same
+     - every target met: utilization 53.3%, die 93.690 um square, 321 pins
+       south, clock pin 0.015 um from the centre, signal wires on M1 to M6
+     - specification, Floorplan
    * - layout, cluster
-     - every target met but the routed layers, as the database is not routed
-     - the same
-   * - static drop, VDD (tile + top)
-     - 9.08 + 317.0 mV, 46.6% of 0.7 V
-     - 9.66 + 356.0 mV, 52.2% of 0.7 V
-   * - static drop, VSS (tile + top)
-     - 7.69 + 71.8 mV, 11.4% of 0.7 V
-     - 8.00 + 73.5 mV, 11.6% of 0.7 V
+     - every target met: 395 pins on their sides, tiles R0 and MX, banks
+       facing each other, no cell in a keep-out, channels of 9.99 um, 19
+       chains, signal wires up to M7. Utilization (info) 78.0% of the core
+       with the macros, standard cells on 12.8% of the core outside them.
+     - specification, Floorplan
+   * - static drop, VDD
+     - tile 2.52 mV + top 9.18 mV = 11.70 mV, 1.67% of 0.7 V
+     - 3%
+   * - static drop, VSS
+     - tile 2.15 mV + top 9.46 mV = 11.61 mV, 1.66% of 0.7 V
+     - 3%
 
-The SLVT and layout checks take half a minute each, and the drop check about
-15 minutes, 10 of them for the power. ``make -j3 own-checks`` on the cluster
-with its clock tree took 24.6 minutes in all.
-
-With the stand-in activity the placed cluster draws 614 mW (each tile 69 to 73
-mW, the top 32 mW, the SRAMs 10 mW), 768 mW at 1.25 times, about 7.7 W/mm2 of
-die. In both databases the top's worst VDD drop sits in the spine's lowest row
-(y = 95.85 um), whose rails meet the M5 straps at 7 via stacks over 405 um,
-where a row in the middle of the spine meets them at 62. Its north twin (y =
-148.77 um) has the same 7. This is a weakness of the cluster's grid whatever
-the activity, and it stands among the open items below.
+The drop is taken at 99.72 mW, 1.25 times the workload's 79.77 mW (the top
+9.71 mW, the tiles 7.32 to 7.60 mW each, each bank at 5 mW). The tile copy
+that draws most is ``u_tile4``. The flat slacks of paths through the banks and
+the banks' share of the drop are estimates.
 
 Fault cases
 -----------
 
-Every fault case passed, on the routed tile with the placed cluster and again
-with the cluster with its clock tree (6.1 minutes for all five at three at a
-time). The lines below are from the first:
+Every check passes on the clean inputs of run 022, so each fault case below
+turns a pass into a failure. The lines are from ``make own-checks-fault`` on
+those inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Seen
-     - Time
+     - Seen (run 022)
    * - ``own-flat-timing-fault``
-     - ``FAIL parasitics func slow: 33411 drivers with loads and no
-       parasitics (top 191, u_tile3 33220)``
-     - 5.5 min
+     - ``FAIL parasitics func slow: 33549 drivers with loads and no
+       parasitics (u_tile3 33549)``, and in no other tile
    * - ``own-skew-fault``
-     - ``FAIL tile skew u_tile0 slow: 186.4 ps`` and the same in the other
-       seven copies
-     - 5.5 min
+     - ``FAIL tile skew u_tile0 slow: 187.3 ps`` and the same in the other
+       seven copies, and with two corners missing ``FAIL inputs: no arrivals
+       for the corner(s) typical, fast; read: slow``
    * - ``own-slvt-fault``
-     - each tile 100%, the cluster 94.97%, the top 0% and passing
-     - 0.5 min
+     - each tile 100%, the cluster 93.50%, the top 0% and passing
    * - ``own-layout-fault``
-     - ``FAIL tile channels: widest channel between tiles of a row 29.99 um``,
-       with the keep-outs failing too (704 cells inside the moved tile's
-       halo), and ``FAIL routed layers: ... above it on M7 (net busy)`` alone
-     - 0.7 min
+     - ``FAIL tile channels: widest channel between tiles of a row
+       29.99 um``, with the keep-outs failing too (25,958 standard cells
+       within 1 um of a macro), and ``FAIL routed layers: ... above it on M7
+       (net busy)`` alone
    * - ``own-ir-fault``
-     - both rails fail at ten times the power
-     - 5 min
-
-On the cluster with its clock tree the parasitics item and the tile skew pass
-without the fault (0 drivers, 54.8 ps) and fail with it (33,220 drivers in
-``u_tile3``, 186.4 ps), so those two fault cases are seen to turn a pass into
-a failure. The drop check fails on these inputs without any fault too, so its
-fault case shows only that the check names the planted cause, and it must be
-run again once the clean check passes.
-
-Routed cluster (run 013)
-========================
-
-``make own-checks`` ran on the routed tile of run 012 and the routed cluster
-of run 013 (before any cluster ECO), with the workload's activity from the
-simulation of that cluster's netlist (991,432 pins annotated):
-
-- Flat timing: parasitics, setup (+8.4 ps at SS, +204.8 ps at FF, and both
-  corners of the shift mode) and hold in the shift mode pass; hold at FF in
-  the functional mode fails at -2.4 ps (TNS -6.5 ps), on the four shift
-  paths (QN to SI) that the cluster's sign-off reports too.
-- Skew: 55.0 ps at SS and 41.4 ps at FF inside each tile; 84.6 ps at SS and
-  62.2 ps at FF across the cluster over all 24,916 registers (top 432.8 to
-  510.9 ps, tiles to 517.4 ps at SS). The flow's own report, which takes a
-  tile's registers from its view, read 109.5 ps at SS on the same layout:
-  the flat tile registers arrive about 22 ps earlier than the view's
-  midpoint.
-- SLVT share 0% in each tile and the top; every layout target met.
-- Static drop at 1.25 times the workload's power (120.4 mW with tiles and
-  SRAMs as blocks): tile 2.52 mV plus top 15.90 mV, 2.63% of 0.7 V, on VDD,
-  and 2.15 plus 16.20 mV, 2.62%, on VSS, under 3%.
-
-The fault cases were not run again on these inputs.
-
-Routed cluster after its ECO (run 017)
-======================================
-
-``make own-flat-timing own-skew``, ``make own-slvt own-layout`` and ``make
-own-ir`` ran on the routed tile of run 016 and the cluster of run 017 after
-its ECO and hold stages, with the workload's activity from the simulation
-of that cluster's netlist:
-
-- Flat timing: every item passes in both modes and at both corners. Hold
-  is +7.5 ps at SS and +1.3 ps at FF in the functional mode, +52.2 and
-  +12.4 ps in the shift mode, and setup +9.8 ps at SS.
-- Skew: 55.0 ps at SS and 41.4 ps at FF inside each tile. Across the
-  cluster 102.9 ps at SS (444.6 to 547.5 ps, the top 451.4 to 547.5 ps),
-  which misses 100 ps, and 65.1 ps at FF.
-- SLVT share 0% in each tile and the top; every layout target met.
-- Static drop at 1.25 times the workload's power (the top 26.6 mW at
-  OpenSTA's default activity, each tile 7.3 to 7.6 mW from the dump): tile
-  2.52 mV plus top 16.00 mV, 2.65% of 0.7 V, on VDD, and 2.15 plus
-  16.20 mV, 2.62%, on VSS, under 3%.
-
-Routed cluster of run 019
-=========================
-
-``make own-checks`` ran on the routed tile of run 016 and the cluster of
-run 019, whose ECO and hold stages line the tiles up by the centre of their
-register range, with the workload's activity from the simulation of that
-cluster's netlist, now with the top's own pins annotated from the replay
-(netlist simulations document, Power ratios; 413 of 1,054,852 pins
-unannotated, all outputs of the clock tree's dummy loads):
-
-- Flat timing: every item passes in both modes and at both corners. Hold
-  is +28.2 ps at SS and +3.5 ps at FF in the functional mode, +52.2 and
-  +11.8 ps in the shift mode, and setup +9.8 ps at SS.
-- Skew: 55.0 ps at SS and 41.4 ps at FF inside each tile. Across the
-  cluster 96.3 ps at SS (450.0 to 546.3 ps, all of it the top's; the tiles'
-  registers 465.6 to 533.3 ps) and 63.6 ps at FF. Both pass.
-- Skew at TT (run 021, the same databases, after the check gained the
-  typical corner): 46.3 ps inside each tile and 74.4 ps across the cluster
-  (334.3 to 408.6 ps, all of it the top's); the typical session's own items
-  gave setup +138.1 ps and hold +16.9 ps. The cluster's layout check now
-  also prints its utilization, which has no target: 78.0% of the core with
-  the macros, and standard cells on 12.8% of the core outside them.
-- SLVT share 0% in each tile and the top; every layout target met.
-- Static drop at 1.25 times the workload's power (the top 9.71 mW from its
-  simulated activity, each tile 7.3 to 7.6 mW): tile 2.52 mV plus top
-  9.18 mV, 1.67% of 0.7 V, on VDD, and 2.15 plus 9.47 mV, 1.66%, on VSS,
-  under 3%.
-
-Routed cluster of run 022
-=========================
-
-``make own-checks`` and ``make own-checks-fault`` ran on the routed tile of
-run 016 and the cluster of run 022, whose hold stage delays the broadcast
-gate's clone, with the workload's activity from the simulation of that
-cluster's netlist (413 of 1,054,886 pins unannotated):
-
-- Flat timing: every item passes in both modes at SS and FF. Hold is
-  +29.1 ps at SS and +4.0 ps at FF in the functional mode (from scan_in[2]
-  into a tile's scan input, as in run 019), +51.8 and +13.4 ps in the
-  shift mode, and setup +9.8 ps at SS (inside the tile).
-- Skew at SS, TT and FF: 55.0, 46.3 and 41.4 ps inside each tile; 80.9,
-  65.9 and 59.6 ps across the cluster, all of it the top's span (464.7 to
-  545.6 ps at SS; the tiles' registers 466.7 to 533.5 ps).
-- SLVT share 0% in each tile and the top; every layout target met.
-- Static drop at 1.25 times the workload's power: tile 2.52 mV plus top
-  9.18 mV, 1.67% of 0.7 V, on VDD, and 2.15 plus 9.46 mV, 1.66%, on VSS.
-
-``make own-checks-fault`` on the same inputs: every fault case failed as it
-should, the new one too (``FAIL  inputs: no arrivals for the corner(s)
-typical, fast; read: slow``).
+     - both rails fail at ten times the power, 15.07% on VDD and 14.87% on
+       VSS
 
 Open items
 ==========
 
-- Skew across the cluster passes on run 022 with 19.1 ps to spare at SS.
-  It is the top's own span, whose high end is a few registers on the
-  ungated tree (the reset synchronizer's first stage at 545.6 ps, the
-  result rows' bus registers), which no stage moves earlier.
-- The drop figures of the earlier sections use the stand-in activity. Those
-  of runs 013 and 017 rest on simulated activity for the tiles alone, and
-  those of run 019 for tiles and top.
-- The top's clock nets have no parasitics in the placed stand-in, so the
-  parasitics item fails there by construction.
+- Skew across the cluster passes with 19.1 ps to spare at SS. It is the
+  top's own span, whose high end is a few registers on the ungated tree (the
+  reset synchronizer's first stage at 545.6 ps, the result rows' bus
+  registers), which no stage moves earlier.
+- Flat hold at FF has 4.0 ps, on the path from scan_in[2] into a tile's scan
+  input.
 - OpenSTA's annotation report lists every tile input as a load that the
   top's network does not reach, so the tile-side wire of each input (from
   the tile's pin to its first cell) is probably left out of its delay. We
@@ -446,10 +302,9 @@ Open items
 - The tile's drop is taken for the copy that draws most and its own feed
   points. The other seven copies are not analysed at the tile level.
 - The shift mode's clock arrivals are not used for skew.
-- The scan of routed wires in the layout check has run on the routed tile
-  and on the routed clusters of runs 013, 017 and 019.
-- The bar of half the pins annotated from the activity file is ours. Up to
-  run 017 the top's own pins (63,410) had no activity from the simulation,
-  and the top's part of the drop rested on OpenSTA's default (26.6 mW
-  against the 9.71 mW simulated in run 019). From run 019 on they come from
-  the replay in Icarus (netlist simulations document, Power ratios).
+- The bar of half the pins annotated from the activity file is ours. The
+  top's own pins take their activity from the replay in Icarus (netlist
+  simulations document, Power ratios).
+- The banks are timed on a typical view and drawn at the specification's
+  5 mW, so those parts of the flat timing and the drop are estimates
+  (integration notes, The SRAM bank).

@@ -5,7 +5,8 @@ LDPC decoder cluster: interface specification
 This document gives what is seen at the pins of ``ldpc_cluster`` and
 ``ldpc_tile``: ports, transfers, registers, resets, and the outcome wherever
 requests meet on one address or resource. The function behind it is in the
-specification (``doc/spec.rst``).
+specification. Pin sides and layers, the clocks' insertion delays and the port
+budgets are in the integration notes.
 
 Cluster ports
 =============

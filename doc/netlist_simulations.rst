@@ -241,7 +241,8 @@ the same as on the clusters of runs 013 and 017. On the routed cluster of
 run 022 (``final.odb`` SHA-256 d5dc2047..., one delay buffer and 16 hold
 buffers more), ``make -k own-sims THREADS=4`` gave the same results and
 fault cases, with standard cells at 3.953, 22.941 and 69.772 mW (5.7% and
-32.9%) and 413 of 1,054,886 pins unannotated.
+32.9%), the SRAMs at an estimated 5.64, 5.64 and 5.65 mW, and 413 of
+1,054,886 pins unannotated.
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +278,11 @@ fault cases, with standard cells at 3.953, 22.941 and 69.772 mW (5.7% and
    * - power ratios
      - PASS. Standard cells draw 69.771 mW at full load, 22.938 mW at
        quarter load (32.9%, at most 40%) and 3.950 mW idle (5.7%, at most
-       15%), SRAMs 5.65 mW. 413 of 1,054,852 pins (0.04%) have no activity
-       from a run, all of them outputs of the clock tree's dummy loads
-       (``clkload*/Y``), which drive no net. The eight tiles draw 60.06,
-       17.52 and 0.37 mW of these, the top 9.71, 5.42 and 3.58 mW.
+       15%), SRAMs 5.65 mW (an estimate, see Not covered). 413 of
+       1,054,852 pins (0.04%) have no activity from a run, all of them
+       outputs of the clock tree's dummy loads (``clkload*/Y``), which drive
+       no net. The eight tiles draw 60.06, 17.52 and 0.37 mW of these, the
+       top 9.71, 5.42 and 3.58 mW.
    * - power fault case
      - The workload's activity at half its toggle counts, given as idle,
        fails the idle ratio (51.5%), and the quarter run cut to one tile
@@ -316,6 +318,9 @@ Not covered
   that holds its power-up value through a window has a level in the one
   run and an unknown in the other; the quarter replay had some unknown
   time on 1,082 of the top's pins (Results).
-- The SRAMs take the bench's model, and their power comes from the
-  fakeram7_64x256 Liberty, whose figures are not silicon data. SRAM power is
-  kept out of the ratios.
+- The SRAMs take the bench's model, so BIST passes against that model and
+  no other, since the kit has no layout or silicon data for the bank.
+- SRAM power is an estimate. It comes from the fakeram7_64x256 Liberty, a
+  single typical view that charges the clock pin in every cycle, enabled or
+  not, so it hardly changes between idle and full load. It is kept out of the
+  ratios.

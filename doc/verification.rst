@@ -17,6 +17,9 @@ The tile is hardened on its own and has its own sign-off bench, described in
 Tile testbench below. This bench decodes on all eight tiles where they stand,
 but it cannot see their busy ports.
 
+The figures of this bench come from the cluster's sign-off of run 022, on the
+frozen RTL (commit 1ab7996), unless a row names another run or commit.
+
 Test data
 =========
 
@@ -58,6 +61,12 @@ seed 0 and a seed that zeroes the low word of LFSR 0 (R7). The last three are
 T = +1 alone, and T = -32 and T = +31 with w = 2, noise shift 1 and that seed,
 at which all four flip levels clamp.
 
+The 24 weak-error frames are there for one mutant of the level select (bit 4
+of L[3] stuck at 0), which survived a first run of the tile's mutants. It
+shows only on a node whose three checks are all unsatisfied while L[3] is
+negative, which needs T + 3w < 0. Under T = -32 every node meets that case,
+and test=config catches the mutant.
+
 Checks in every run
 ===================
 
@@ -90,12 +99,13 @@ before the counters clear.
 Runs
 ====
 
-The runs are listed in ``design.json`` and named by their plusargs. Times are
-wall-clock times of the simulation alone, from the run ``signoff run
-signoff/ldpc_cluster.toml --only lock,design,bench -j 3`` into
-``build/checks/bench3_bench``. All twelve together take about 5.1 s. Sections are
-those of the specification and the interface specification, and review rows
-those of the design review log.
+The runs are listed in ``design.json`` and named by their plusargs. Cycles
+and times are those of the bench check in the cluster's sign-off of run 022,
+the time being Verilator's wall-clock time of the simulation alone. All twelve
+together take about 2.9 s, and the bench check with the bench's build 338 s.
+The cycle counts are the same as at commit ed3e743. Sections are those of the
+specification and the interface specification, and review rows those of the
+design review log.
 
 .. list-table::
    :header-rows: 1
@@ -112,20 +122,20 @@ those of the design review log.
        to converge, and both counts are exact after the burst.
      - Throughput; Frame schedule; Sizing; R4, R5
      - 1,438
-     - 0.30 s
+     - 0.10 s
    * - test=quarter
      - One frame offered every 16 cycles. Every frame is taken 16 cycles
        after the one before, and each SRAM is enabled in at most 10% of the
        cycles.
      - Output stage; Acceptance and dispatch
      - 1,120
-     - 0.24 s
+     - 0.10 s
    * - test=idle
      - Eight frames, then 600 idle cycles with out_valid 0, in_ready 1 and no
        SRAM enable.
      - Output stage
      - 823
-     - 0.16 s
+     - 0.07 s
    * - test=random +seed=1, 2, 3
      - Random SNRs, in_valid gaps and withdrawn offers, out_ready random
        with long stalls. Seed 3 first holds out_ready at 0 until the reorder
@@ -133,7 +143,7 @@ those of the design review log.
        of the 7 dB frames decode to the sent codeword.
      - Channel input; Decisions output; R1, C3
      - 1,331 to 2,575
-     - 0.18 to 0.23 s
+     - 0.06 to 0.10 s
    * - test=resets +seed=4, 5
      - dec_rst_n alone with out_ready low, fab_rst_n alone with a write during
        it and a write and read-back in the first cycle after it, fab_rst_n
@@ -145,7 +155,7 @@ those of the design review log.
        start state, and no frame from before a dec_rst_n comes out.
      - Resets; Counts and status; R2, R3, R6
      - 17,761 and 16,982
-     - 1.1 and 0.8 s
+     - 0.57 and 0.39 s
    * - test=registers
      - Reset values, read and write of every field, read-only and write-only
        registers, ERROR responses with no effect, IDLE, BUSY and unselected
@@ -154,7 +164,7 @@ those of the design review log.
        and CONTROL.ENABLE = 0 stopping dispatch at a frame boundary.
      - Register bus; Counts and status; R5
      - 2,685
-     - 0.23 s
+     - 0.14 s
    * - test=config
      - 432 frames at full load through eight configuration changes, then 29
        single frames to idle tiles with beat 0 taken 0 to 28 cycles after a
@@ -162,7 +172,7 @@ those of the design review log.
        may flip) and T = +31 (every node flips).
      - Configuration; Frame schedule; Comparison levels; Noise; R6, R7
      - 4,747
-     - 0.29 s
+     - 0.26 s
    * - test=bist
      - Bank and address of frames 0 to 3, a run on good memories with frames
        waiting and starts written during it, a start refused with frames in
@@ -172,7 +182,7 @@ those of the design review log.
        accesses each bank exactly 2,560 times, 1,280 of them writes.
      - BIST; Memory BIST; Resets
      - 43,230
-     - 1.13 s
+     - 0.99 s
    * - test=tiles
      - Noise restart (frame 8 repeats frame 0 on tile 0), six groups in which
        the tiles of one row finish together, and TILE_CLOCK written at random
@@ -180,12 +190,12 @@ those of the design review log.
        cycles apart, which only waiting grants give.
      - Result rows; Noise; Clock and busy; C1, C2, C3
      - 1,732
-     - 0.22 s
+     - 0.09 s
 
 Figures
 =======
 
-All from ``build/checks/bench3_bench``.
+All from the bench check of run 022, the same as at commit ed3e743.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +207,7 @@ All from ``build/checks/bench3_bench``.
    * - values_per_cycle (test=workload)
      - 56.89
      - 256 frames in 1,152 cycles, 8 x 256 / 36 exactly. The bench fails
-       below 56.889. Before the dispatcher counted a returning credit in its
-       own cycle, the figure was 55.35 (37 cycles a frame).
+       below 56.889, above the specification's limit of 56.8.
    * - sram_enable_pct_quarter (test=quarter)
      - 6.25
      - worst bank over frames 7 to 55
@@ -212,21 +221,30 @@ All from ``build/checks/bench3_bench``.
      - windows of the power runs
 
 The random runs decoded 43 of 43, 45 of 45 and 50 of 50 frames at 7 dB to the
-sent codeword.
+sent codeword (run 022).
+
+Netlists
+========
+
+The sign-off also runs the twelve runs on the synthesized and the final
+netlists, each from three random start states and from all ones. In run 022
+all 24 items passed (503 s). Scan shift, the SRAM enables and BIST on the
+final netlist, and the four-state check after reset, are our own simulations
+(Gate-level simulations of the netlists).
 
 Coverage and mutants
 ====================
 
-The figures below were measured on this RTL with the default draw of
-mutants. The runs were ``signoff run signoff/ldpc_cluster.toml --only
-mutants -j 3`` into ``build/checks/bench3_mutants`` (17 minutes), ``--only
-coverage -j 3`` into ``build/checks/bench3_coverage`` (4 minutes), and ``signoff run
-signoff/ldpc_tile.toml --only coverage,mutants -j 3`` into
-``build/checks/bench3_tile_quality`` (7 minutes). The bars are 90% of lines
-and branches, 26 of 30 mutants and 14 of 20 in control logic. ``signoff``
-redraws a mutant that a proof shows to change no output, and, without proof,
-one that changes only an SRAM's idle pins, unused reads, word order or scan
-mode (16 of these in the cluster's draw).
+The figures below are those of the cluster's sign-off of run 022, with the
+default draw of mutants (coverage 267 s, mutants 1,234 s at 7 jobs). The
+bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control
+logic. ``signoff`` redraws a mutant that a proof shows to change no output,
+and, without proof, one that changes only an SRAM's idle pins, unused reads,
+word order or scan mode. In run 022, 15 mutants were set aside by that rule
+and redrawn, and 3 were proved to change no output (2 in the whole draw and 1
+in the control draw). Coverage and the two survivors are the same as at
+commit ed3e743, before the RTL freeze, where the first survivor was numbered
+12.
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +258,6 @@ mode (16 of these in the cluster's draw).
      - 568 of 570 (99.6%)
      - 225 of 227 (99.1%)
      - 29 of 30, 19 of 20
-   * - ldpc_tile, judged by this bench
-     - 126 of 128 (98.4%)
-     - 46 of 47 (97.9%)
-     - 30 of 30, 16 of 20
 
 Lines and branches not reached, both out of reach from the ports:
 
@@ -254,7 +268,10 @@ Lines and branches not reached, both out of reach from the ports:
   while BIST is busy, and each of these takes an earlier branch. Only scan
   shift reaches the else.
 
-Surviving mutants and what was done:
+Surviving mutants and what was done. The last two rows are mutants of the
+tile's own draw, which survived when the tile's sign-off configuration was
+judged by this bench (commit ed3e743, 30 of 30 and 16 of 20). They are why
+the tile has a bench of its own, which catches all four.
 
 .. list-table::
    :header-rows: 1
@@ -262,23 +279,20 @@ Surviving mutants and what was done:
 
    * - Mutant
      - Answer
-   * - ldpc_var_node, level select: bit 4 of L[3] stuck at 0
-     - Survived a first run of the tile's mutants. It shows only on a node
-       whose three checks are all unsatisfied while L[3] is negative, which
-       needs T + 3w < 0. The 24 weak-error frames were added to the config set
-       and are decoded under T = -32, so every node meets that case, and
-       test=config now catches it.
-   * - ldpc_cluster, load_hold bit 0 of tile 5 stuck at 1 (survivor 12)
+   * - ldpc_cluster, load_hold bit 0 of tile 5 stuck at 1 (survivor 11,
+       ``load_hold[15]`` in the flattened register)
      - Keeps tile 5's clock running with no work. No function depends on the
        gating (TILE_CLOCK does the same), so no cluster port shows it, only
        the idle power. In simulation it shows at the tile's clock port alone.
        A copy of the bench that counted dec_clk edges at the clock ports of
        ``dut.u_tile0`` to ``dut.u_tile7`` over the 600 idle cycles of
        test=idle saw 600 edges at tile 5 with this fault in a copy of the
-       RTL, and none at any tile without it. The design check refuses a bench
-       that reaches inside the design (item bench/inside, seen to fail on
-       that copy), so the check is not kept. The idle power ratio of the
-       routed cluster would show this fault, and it is not measured yet.
+       RTL, and none at any tile without it (commit ed3e743). The design
+       check refuses a bench that reaches inside the design (item
+       bench/inside, seen to fail on that copy), so the check is not kept.
+       The idle power ratio has been measured since run 019 (5.7% in run
+       022), but never with this fault, so whether it would catch it is not
+       known.
    * - ldpc_handshake (status crossing), source_settled stuck at 1
        (survivor 108)
      - Lets the dec_clk side load the hold register at once after dec_rst_n,
@@ -286,10 +300,10 @@ Surviving mutants and what was done:
        copy takes a whole word, old or new, and both are counts that the
        interface specification allows around dec_rst_n, so no port can show
        it. It is a timing hazard between asynchronous clocks. With the fault
-       in a copy of the RTL, a probe in a copy of the bench found 17 copies
-       (test=resets +seed=4) and 19 (+seed=5) within one fab_clk cycle after
-       a change of the hold register, the closest 0.056 ns after it, while
-       every count read passed. Without the fault no copy in the twelve runs
+       in a copy of the RTL, a probe in a copy of the bench (commit
+       ed3e743) found 17 copies (test=resets +seed=4) and 19 (+seed=5)
+       within one fab_clk cycle after a change of the hold register, the
+       closest 0.056 ns after it, while every count read passed. Without the fault no copy in the twelve runs
        came within 5.0 ns of a change. The probe reads the crossing's own
        registers, which the design check refuses and which the synthesized
        netlist keeps only as flattened cell names, so it is not kept.
@@ -311,7 +325,8 @@ Bad inputs
 When the bench was first written, the energy term without the channel sign
 failed the 7 dB decode rate, a flipped expected bit failed its frame, and a
 missing results file failed the load. Each check added or changed since was
-seen to fail on a copy of the RTL with one fault put in for the purpose:
+seen to fail on a copy of the RTL with one fault put in for the purpose
+(commit 5b4e4fd):
 
 .. list-table::
    :header-rows: 1
@@ -347,25 +362,15 @@ seen to fail on a copy of the RTL with one fault put in for the purpose:
 Faults found by the resets runs
 ===============================
 
-The two resets runs failed on the first full RTL, for one fault of
-``ldpc_handshake`` seen from both sides. Neither check was relaxed.
-
-- Stale configuration after dec_rst_n. While dec_clk is in reset, the
-  fab_clk side loads its hold register once more and then waits for an
-  acknowledge that the reset side does not give. A register write later in
-  the reset never reaches the hold register before the release, so the first
-  copy after the release carried the old value, CONFIG_LOADED was set by it
-  and frames started with it (test=resets +seed=5 at 14,689.5 ns: frame 0
-  decoded with the SEED value written before the reset, 0x0BADF00D).
-- Stale counts after fab_rst_n. The status crossing has the same shape in
-  the other direction. A count read about 10 ns after the release of
-  fab_rst_n returned a count from before the reset (test=resets +seed=4 at
-  947.1 ns: FRAME_COUNT 34 where 51 frames had left).
-
-The receiving side of the handshake now takes its first copy after its own
-reset as a handshake only (no dest_loaded, no update of its data), so the
-second copy, loaded after the reset has ended, is the first one used. All
-twelve runs pass with this change.
+The two resets runs found one fault of ``ldpc_handshake``, seen from both
+sides. After a reset of one side, the first copy across the crossing could
+carry a word from before that reset (a stale configuration after dec_rst_n,
+stale counts after fab_rst_n). Neither check was relaxed. The receiving side
+now takes its first copy after its own reset as a handshake only (no
+dest_loaded, no update of its data), so the second copy, loaded after the
+reset has ended, is the first one used (commit d032677). The failing runs
+are described in the record of run 003, whose sign-off showed the stale
+counts.
 
 Not tested, and known weaknesses
 ================================
@@ -394,7 +399,7 @@ Not tested, and known weaknesses
   testbench checks it at the port.
 - The gating itself is not checked. A tile clock left running in idle
   changes no port, and the bench may not look at the tiles' clock ports
-  (surviving mutant 12).
+  (surviving mutant 11).
 - The settle wait of the crossings' hold registers after a reset of their
   own side is not checked, since zero-delay simulation cannot show a copy
   that meets a change (surviving mutant 108).
@@ -478,10 +483,10 @@ Runs
 ----
 
 The runs are listed in ``designs/ldpc_tile.json`` and named by their
-plusargs. Times are the simulator's wall-clock times from ``signoff run
-signoff/ldpc_tile.toml --only lock,design,bench -j 3`` into
-``build/checks/tilebench_bench``. All nine together take about 0.8 s, and the
-check with the build of the bench 47 s.
+plusargs. Cycles and times are those of the bench check in the tile's
+sign-off of run 016, the time being the simulator's wall-clock time. All nine
+together take about 0.45 s, and the check with the build of the bench 70 s.
+The cycle counts are the same as at commit 809f3e8.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +503,7 @@ check with the build of the bench 47 s.
        of frames 2 to 35 must be 35 cycles apart on average, beside the
        exact check of each pulse.
      - 1,292
-     - 0.09 s
+     - 0.06 s
    * - test=random +tile=1 +seed=1, +tile=6 +seed=2
      - The random set's 48 frames of the tile. A gap of 1 to 6 cycles before
        one beat in five, grants after 0 to 8 cycles, and one grant in ten
@@ -506,7 +511,7 @@ check with the build of the bench 47 s.
        Idle stretches between some frames. Then 20 frames with a grant after
        each fixed delay from 0 to 9 cycles.
      - 1,833 and 2,079
-     - 0.09 and 0.09 s
+     - 0.04 and 0.04 s
    * - test=config +tile=2 +seed=3, +tile=5 +seed=4
      - The configuration set's 45 frames of the tile, with one of its nine
        configurations, drawn at random, on cfg_* in every cycle that the
@@ -515,7 +520,7 @@ check with the build of the bench 47 s.
        cycle. Then the three weak-error frames under T = -32 and under
        T = +31.
      - 2,472 and 2,115
-     - 0.09 and 0.09 s
+     - 0.06 and 0.04 s
    * - test=resets +tile=4 +seed=5, +tile=7 +seed=6
      - dec_rst_n for 4 cycles (longer after every third offset), so that the
        tile is in reset from each frame cycle 1 to 36 of a capped frame and
@@ -527,7 +532,7 @@ check with the build of the bench 47 s.
        in the first cycle that the tile takes it, and no frame from before
        the reset comes out.
      - 3,012 and 2,507
-     - 0.07 and 0.10 s
+     - 0.07 and 0.05 s
    * - test=schedule +tile=0 +seed=7, +tile=3 +seed=8
      - The tiles set's 16 frames of the tile, each with a gap of 1 to 5
        cycles before one beat and a grant after 0 to 9 cycles, drained after
@@ -536,7 +541,7 @@ check with the build of the bench 47 s.
        of every status from 0x0F to 0x1F, from any set and configuration of
        the tile, so that every early release is seen.
      - 2,001 and 1,382
-     - 0.10 and 0.06 s
+     - 0.05 and 0.06 s
 
 Every run also fails if a frame is lost or comes out twice, or if a run
 without resets drops a frame.
@@ -544,7 +549,7 @@ without resets drops a frame.
 Figures
 -------
 
-From ``build/checks/tilebench_bench``.
+From the bench check of run 016, the same as at commit 809f3e8.
 
 .. list-table::
    :header-rows: 1
@@ -565,20 +570,18 @@ From ``build/checks/tilebench_bench``.
      - length of the workload run, from which the tile's power is taken
 
 Over the nine runs, 436 frames were compared with the model and 124 were
-dropped by resets.
+dropped by resets (run 016).
 
-The nine runs also pass on the synthesized and the final netlists of the tile
-then in the build folder, from three random start states and from all ones
-(``signoff run signoff/ldpc_tile.toml --only gatesim -j 3`` into
-``build/checks/tilebench_gatesim``, 18 of 18 items, 128 s).
+The nine runs also pass on the synthesized and the final netlists of the
+tile, each from three random start states and from all ones (18 of 18 items,
+210 s in the sign-off of run 016).
 
 Coverage and mutants
 --------------------
 
-Measured with ``signoff run signoff/ldpc_tile.toml --only coverage,mutants -j
-3`` into ``build/checks/tilebench_quality`` (coverage 50 s, mutants 130 s), on
-the default draw, which is the same as in the earlier run of the cluster
-bench on the tile.
+From the tile's sign-off of run 016 (coverage 75 s, mutants 296 s), on the
+default draw, which is the same as when the cluster bench judged the tile
+(commit ed3e743). The figures are the same as at commit 809f3e8.
 
 .. list-table::
    :header-rows: 1
@@ -599,9 +602,10 @@ stuck at 0 on an update. The lines and the branch not reached are the count-up
 of ``next_buffer`` in ``ldpc_tile_control``, which NUM_BUFFERS = 1 never
 uses.
 
-The four survivors of the cluster bench are caught. ``signoff`` recorded
-test=random +tile=1 +seed=1 as the catching run of each, and all nine runs
-fail on the copies of three of them that we made by hand (see Bad inputs).
+The four survivors of the cluster bench are caught. In run 016 ``signoff``
+recorded test=schedule +tile=3 +seed=8 as the catching run of each
+(test=random +tile=1 +seed=1 at commit 809f3e8), and all nine runs fail on
+the copies of three of them that we made by hand (see Bad inputs).
 
 .. list-table::
    :header-rows: 1
@@ -625,8 +629,7 @@ Bad inputs
 
 Each check was seen to fail on a copy of the RTL with one fault put in by hand,
 built and run in a scratch folder under ``build`` with the final bench and all
-nine runs.
-The test data checks were seen to fail on a copy of ``tests/cases`` and on a
+nine runs (commit 809f3e8). The test data checks were seen to fail on a copy of ``tests/cases`` and on a
 directory without it.
 
 .. list-table::

@@ -43,3 +43,17 @@ clock-tree stage confirmed this (setup WNS +5.7 ps at SS after repair).
    * - placed WNS, func, SS (ps)
      - -35.6
      - -7.0
+
+Before this run, a placement of an earlier revision of the tile RTL (31,426
+cells, 2,579 flops, 3,912.3 um2) was sized to a 90.720 um core and a
+92.880 um die. It placed with +8.0 ps of setup at SS (ideal clocks), 50.5%
+utilization and 290,088 um of global route (36.6% of the resources, M2
+54.7%, M3 58.1%), and ``make tile-place`` took 8.5 minutes at 4 threads
+(synthesis 2.1, floorplan and power grid 0.3, global placement 4.8, detailed
+placement 1.3). Its worst paths ran from cfg_threshold and cfg_weight through
+the flip-level arithmetic (eight cells, about 430 ps) into the ``levels``
+register and left 8 ps of the tile's half of the port budget. In another
+placement of an earlier revision, without the flow's multicycle on scan_en,
+the scan_en fanout (3,364 SE pins, which repair had built as a chain of about
+20 buffers, 1.1 ns) was the worst path at -694 ps and drew timing-driven
+placement towards itself.

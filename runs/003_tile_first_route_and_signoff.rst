@@ -63,3 +63,33 @@ Causes:
 
 Hold at FF is +1.2 ps at sign-off, short of the margin of about 10 ps that the
 cluster's flat timing wants inside a tile.
+
+The clock tree stage took 2 minutes, global route 3 and detailed route 56 at
+6 threads, fill and the final files 2.5, and the views of the three corners
+1.7 at 4 threads. Global routing used 39.6% of the resources (M2 57.6%, M3
+58.2%, M6 2.8%), the detailed route ended at 263,570 um of wire, and fill
+added 140,839 cells.
+
+The tree's buffers were chosen in trials of the tree alone on the placed tile
+(SS only, no repair). LVT BUFx12 gave a mean insertion delay of 281 ps and a
+skew of 48 ps, against 347 ps and 52 ps with RVT buffers and balanced levels,
+and with LVT buffers ``-balance_levels`` changed neither figure. A trial that
+let repair size the SDFH flops from the clock tree on raised setup at the
+clock tree from +5.7 to +11.0 ps but read +2.3 ps at global route, against
++2.9 ps without it, so the sizing was left to the ECO.
+
+This run's views were written with the full SDC and ``set_drive 0`` on every
+input, which leaves the SDC's driving cell in every arc. Their fast view gave
+busy a clock-to-output of 251.3 ps at the smallest load, and a fast view
+written from the same database without the driving cell gave 241.8 ps.
+
+The test=resets failure above (FRAME_COUNT 34) was later traced to
+``ldpc_handshake``, seen from both sides. While dec_clk is in reset, the
+fab_clk side loads its hold register once more and then waits for an
+acknowledge that the reset side does not give, so a write later in the reset
+never reached the hold register, and the first copy after the release carried
+the old value (test=resets +seed=5 at 14,689.5 ns, frame 0 decoded with the
+SEED value written before the reset, 0x0BADF00D). The status crossing failed
+the same way after fab_rst_n (test=resets +seed=4 at 947.1 ns, FRAME_COUNT 34
+where 51 frames had left). The receiving side now takes its first copy after
+its own reset as a handshake only (commit d032677), and all twelve runs pass.

@@ -44,3 +44,17 @@ Not yet run on the cluster: the clock tree, hold, the shift mode after the
 tree, routing and IR drop on the placed grid. The next paths to watch are the
 ld_data broadcast (one register at the west edge drives all eight tiles over
 up to 350 um, +86 ps in the first run) and the input stage (+71 ps).
+
+Placements made while the stage was written, before this run, set three of
+its choices. With the channel between the banks sized by the cells on the
+bank pins alone (20.4 um, with an earlier view of the tile), part of the
+output stage sat west of bank 0, that bank's read data crossed it on M6, and
+the global route overflowed 6,093 times around the banks. Without the scan_en
+case lifted for repair, the scan enable reached its 4,351 pins unbuffered,
+with 78 ns of slew at the output stage. One round of repair and legalization
+moved some cells by up to 41 um and left 2 slew violations, so repair now
+runs twice. With the views of the placed tile, which had no clock tree, the
+ld_data broadcast (an inverter and six buffers from the west edge) was the
+worst path at +15 ps. A ``make cluster-place cluster-bumps`` at 4 threads
+from an empty folder took 11.9 minutes (synthesis 2.0, floorplan 0.2, power
+grid 2.0, global placement 4.9, detailed placement 2.7).

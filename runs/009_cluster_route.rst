@@ -82,3 +82,9 @@ edges. Whether the router spends its passes there was not checked.
 
 Not run: the cluster's detailed route to the end, finish, GDS, sign-off, and
 our own checks and netlist simulations on a routed cluster.
+
+The tiles' grid halo is 0.3 um from this run on. With that halo and the
+rows' halo both at 1 um, pdngen had ended the M5 straps 0.6 um short of the
+spine's outer rows (y = 95.85 and 148.77 um), whose rails then reached M5 at
+only a few places along the spine. With 0.3 um each of those rows meets M5 at
+75 via stacks (``3_pdn.odb`` of run 016).

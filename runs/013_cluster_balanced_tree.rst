@@ -174,3 +174,42 @@ the layout targets and SLVT share passed; the static drop summed to 2.63%
 (VDD) and 2.62% (VSS). The flat tile registers arrive about 22 ps earlier
 than the views' midpoint says, which is why the flow's figure of 109.5 ps is
 larger than the flat one.
+
+Own checks on the routed netlist's activity
+-------------------------------------------
+
+``make own-checks`` ran again on the routed tile of run 012 and this
+cluster once the simulation of the cluster's routed netlist existed, with
+the workload's activity from that simulation (991,432 pins annotated). The
+top's own pins had no activity from it and took OpenSTA's default, so the
+drop rests on simulated activity for the tiles alone. Flat timing again
+missed hold at FF in the functional mode, and the skew, the SLVT share (0%
+in each tile and the top), the layout targets (the routed wires included)
+and the static drop passed. Figures beyond those above:
+
+- Flat timing gave setup +8.4 ps at SS and +204.8 ps at FF, and the hold
+  miss at FF (-2.4 ps, the four shift paths from QN to SI) had a TNS of
+  -6.5 ps.
+- Skew inside each tile was 41.4 ps at FF, and across the cluster 62.2 ps
+  at FF. At SS the top's registers arrived at 432.8 to 510.9 ps and the
+  tiles' up to 517.4 ps.
+- The drop was taken at 1.25 times the workload's power, 120.4 mW with the
+  tiles and SRAMs as blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile
+     - Top
+     - Sum (under 3% wanted)
+   * - VDD
+     - 2.52 mV
+     - 15.90 mV
+     - 2.63% of 0.7 V
+   * - VSS
+     - 2.15 mV
+     - 16.20 mV
+     - 2.62% of 0.7 V
+
+The fault cases were not run again on these inputs.

@@ -1,5 +1,5 @@
 Runs 014 and 015: the cluster's ECO stage, stopped in its router (DRT-1231)
-==========================================================================
+===========================================================================
 
 ``make -f flow/cluster.mk cluster-eco THREADS=8`` ran
 ``flow/ldpc_cluster/eco.tcl`` on ``6_route.odb`` of run 013 and its

@@ -1,5 +1,5 @@
 Run 017: the cluster's ECO with sink buffers halfway, and a hold stage
-=====================================================================
+======================================================================
 
 ``make cluster-final THREADS=6`` ran on the routed cluster of run 016 (the
 same ``6_route.odb``, copied with its stamps), with the scripts of 9bc3d2b.
@@ -116,3 +116,28 @@ Our own checks
 
 Not run: the tile's sign-off (its layout is that of run 016), and a second
 clean ``make signoff`` with these scripts.
+
+The own checks ran as ``make own-flat-timing own-skew``, ``make own-slvt
+own-layout`` and ``make own-ir`` on the routed tile of run 016 and this
+cluster, with the workload's activity from the simulation of this cluster's
+netlist. Flat timing also gave setup +9.8 ps at SS and hold +52.2 ps at SS
+in the shift mode, and the skew inside each tile was 55.0 ps at SS and
+41.4 ps at FF. The static drop at 1.25 times the workload's power passed,
+with simulated activity for the tiles alone (each tile 7.3 to 7.6 mW from
+the dump) and the top at 26.6 mW, OpenSTA's default activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile
+     - Top
+     - Sum (under 3% wanted)
+   * - VDD
+     - 2.52 mV
+     - 16.00 mV
+     - 2.65% of 0.7 V
+   * - VSS
+     - 2.15 mV
+     - 16.20 mV
+     - 2.62% of 0.7 V

@@ -105,3 +105,6 @@ Our own checks
   on VSS.
 - The fault cases of the simulations (scan, SRAM, power, replay) failed as
   they should. The fault cases of the layout and timing checks: see below.
+
+In the static drop above each tile drew 7.3 to 7.6 mW from the workload's
+simulation, beside the top's 9.71 mW.

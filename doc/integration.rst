@@ -1,0 +1,624 @@
+========================================
+LDPC decoder cluster: integration notes
+========================================
+
+The cluster is the inner soft-decision decoder of the 800G optical-module DSP,
+and the chip holds sixteen of them. Each is one hard block, ``ldpc_cluster``,
+built in ASAP7 for dec_clk at 1.0 GHz. It contains eight hardened decoder tiles
+(``ldpc_tile``), two fakeram7_64x256 SRAM banks and the top's own logic, and it
+takes its supply from bumps over its M9 straps. These notes give what the chip
+team needs to place, feed, clock and test the block. What is seen at the ports
+is specified in the interface specification, and the structure of the block in
+the specification.
+
+The figures come from the layout of run 022 and its sign-off unless a row names
+another run. That sign-off gave SIGNOFF OPEN, with every check passed and only
+the throughput goal open, so the cluster is not signed off. Run 022 ran the
+cluster's ECO and hold stages on the routed database of run 016, and the clean
+rebuild of both levels that will also write the hand-off views is run 024.
+Every figure that rests on the SRAM bank is an estimate (see The SRAM bank).
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Value (run 022)
+   * - die
+     - 408.186 x 244.620 um (99,850.5 um2), origin at (0, 0)
+   * - core
+     - 404.730 x 242.460 um, 1.728 um in from the east and west edges and
+       1.080 um from the north and south edges
+   * - tiles
+     - eight ``ldpc_tile``, 93.690 um square. Even tiles form the north row
+       (R0, y = 149.850 um) and odd tiles the south row (MX, y = 1.080 um).
+       Tile ``2c + r`` stands in column c at x = 1.728, 105.408, 209.088 and
+       312.768 um, with 9.99 um between tiles of a row.
+   * - spine
+     - the full width between the rows, y = 94.770 to 149.850 um
+   * - banks
+     - two fakeram7_64x256, 33.25 x 46.80 um, at the east end of the spine.
+       Bank 0 is mirrored (MY) at (299.998, 98.832) um, bank 1 is R0 at
+       (373.208, 98.832) um, and their pins face each other across a 39.96 um
+       channel.
+
+Layers and blockages
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Use in the block
+   * - M1, M2
+     - standard-cell rails on every row boundary, and signals on M2
+   * - M2 to M6
+     - signals of the tiles and of the top, and clocks from M4 up
+   * - M5, M6
+     - supply straps at 5.4 um pitch in the tiles and the spine. The tiles'
+       supply pins are their M6 straps.
+   * - M7
+     - the top's signals, the only signal layer over the tiles (1,105 um of
+       wire), and vertical VDD and VSS straps, 0.544 um wide, 5 um apart,
+       10 um pitch for each rail
+   * - M8
+     - horizontal VDD and VSS straps, 1.6 um wide, 5 um apart, 10 um pitch
+       for each rail, supply only
+   * - M9
+     - vertical VDD and VSS straps as on M8, supply only, fed under the bumps
+   * - Pad
+     - not used. The bump pads and their vias down to M9 belong to the chip.
+
+Inside the block the tiles obstruct M1 to M6 over their whole area and the
+banks M1 to M4. Rows are cut 1 um around every macro, and the grid keeps
+0.3 um clear around the tiles.
+
+For the chip, no signal may cross the block. M1 to M7 carry our signals and
+grid over the whole die, and M8 and M9 carry the mesh with 3.4 um between
+straps, which we keep for the supply. We expect the abstract LEF of ``make
+handoff`` to obstruct M1 to M9 over the die except at the pins. Its exact
+shapes are not settled yet.
+
+Pins
+====
+
+All 395 signal pins lie on the die edge. The port functions, directions and
+clock domains are given in the interface specification (Cluster ports). There
+is no supply pin, since the supply enters through the bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 8 10 24
+
+   * - Interface
+     - Ports
+     - Pins
+     - Side
+     - Layer
+     - Span (run 022)
+   * - channel input
+     - in_valid, in_ready, in_data[191:0]
+     - 194
+     - west
+     - M4
+     - y = 94.908 to 149.724 um, over the spine
+   * - decisions
+     - out_valid, out_ready, out_data[63:0], out_last, out_status[4:0]
+     - 72
+     - east
+     - M6
+     - y = 99.152 to 145.296 um, over bank 1
+   * - register bus
+     - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite,
+       ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready, ahb_hreadyout,
+       ahb_hresp, ahb_hrdata[31:0]
+     - 86
+     - south
+     - M5, M7
+     - x = 199.164 to 209.004 um, in the channel between u_tile3 and u_tile5
+   * - clocks and resets
+     - dec_clk, fab_clk, dec_rst_n, fab_rst_n
+     - 4
+     - south
+     - M5, M7
+     - as above, see the next table
+   * - scan
+     - scan_en, scan_in[18:0], scan_out[18:0]
+     - 39
+     - south
+     - M5, M7
+     - as above
+
+The south pins alternate between M5 (74 pins) and M7 (55 pins) in the ratio of
+the two layers' tracks. Every pin is on a track of its layer and four minimum
+widths deep: 0.096 x 0.024 um on M4, 0.024 x 0.096 um on M5, 0.128 x 0.032 um
+on M6 and 0.032 x 0.128 um on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Centre on the south edge (run 022)
+   * - fab_rst_n
+     - M5
+     - x = 207.276 um
+   * - dec_clk
+     - M5
+     - x = 207.372 um
+   * - fab_clk
+     - M7
+     - x = 207.376 um
+   * - dec_rst_n
+     - M7
+     - x = 207.504 um
+   * - scan_en
+     - M5
+     - x = 207.516 um
+
+Bumps and feed points
+=====================
+
+The specification (Floorplan) asks for one bump array at 50 um pitch, centred
+on the die, with VDD and VSS in a checkerboard. On this die that is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Value
+   * - array
+     - 8 columns by 4 rows at 50 um pitch, centred on the die
+   * - first bump (column 0, row 0)
+     - (29.093, 47.310) um, VDD
+   * - rails
+     - VDD where column plus row is even, VSS elsewhere, 16 bumps for each
+       rail
+   * - pad
+     - 16 um square. This is our assumption, since the specification gives
+       only the pitch.
+   * - straps under a pad
+     - M7, M8 and M9 straps are aligned to the bumps, VDD 2.5 um before and
+       VSS 2.5 um after each bump's centre line, so a pad covers two straps of
+       either rail
+   * - feed points
+     - on the M9 straps of the bump's rail under its pad, 4 um apart, 8 for
+       each bump and 128 for each rail
+
+``make cluster-bumps`` writes the feed points from the array of
+``flow/ldpc_cluster/bumps.tcl`` (``flow/ldpc_cluster/bump_sources.tcl``), and
+they stand in the ``[power]`` section of the cluster's sign-off
+configuration. Our own drop check and the sign-off IR check both feed the grid
+there as ideal sources at 0.7 V.
+
+What follows for the chip:
+
+- Each of the 32 bump positions needs a bump of its rail, with a pad and via
+  stack down to our M9 straps. Our GDS holds no pad shapes.
+- The array follows from the die, so the chip's 50 um grid must land on it.
+  Cluster origins must therefore be whole multiples of 50 um apart.
+- At R0 and R180 the bump at the lower-left corner is VDD. Mirrored once (MX
+  or MY) it is VSS, because the array has an even number of columns and of
+  rows. The chip's checkerboard phase must follow the orientation. This
+  follows from the array and has not been run on a rotated copy.
+- The drop figures below take exactly these 32 bumps.
+
+IR budget
+=========
+
+The specification (Budgets) limits the static drop to 3% per rail at 1.25
+times the peak workload's power, which is 2.4% at the workload's power. It
+gives 0.3% of that to the tile and 2.05% to the top, since their drops add.
+Our own drop check (``make own-ir``) adds the drop of the tile copy that draws
+most to the drop of the top at 1.25 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at the peak
+     - Share at 1.25 x the peak
+     - Drop at 1.25 x, VDD (run 022)
+     - Drop at 1.25 x, VSS (run 022)
+   * - tile (u_tile4)
+     - 0.3%
+     - 0.375%
+     - 2.52 mV (0.36%)
+     - 2.15 mV (0.31%)
+   * - top
+     - 2.05%
+     - 2.56%
+     - 9.18 mV (1.31%)
+     - 9.46 mV (1.35%)
+   * - both levels
+     - 2.35%
+     - 2.94%
+     - 11.70 mV (1.67%)
+     - 11.61 mV (1.66%)
+   * - limit
+     - 2.4%
+     - 3% (21 mV)
+     -
+     -
+   * - left under the limit
+     - 0.05%
+     - 0.06%
+     - 9.30 mV (1.33%)
+     - 9.39 mV (1.34%)
+
+The power behind these drops is taken at the typical corner from the peak
+workload's simulation of the routed netlist (run 022): the top 9.71 mW, the
+tiles 7.32 to 7.60 mW each (60.06 mW together) and each bank at the
+specification's 5 mW, 79.77 mW in all and 99.72 mW at 1.25 times. The banks'
+share is an estimate. The sign-off IR check, on the top's grid at the
+sign-off power of 81.96 mW, gave 1.14% on VDD and 1.18% on VSS against the
+top's 2.05% (run 022).
+
+The specification shares its 3% between the tile and the top only, and takes
+the bumps as ideal sources. It gives the chip no share of its own, so by the
+budgets only 0.06% of 0.7 V is left at 1.25 times the peak. By the measured
+drop, 1.33% on VDD and 1.34% on VSS are left. Any drop on the chip side of
+the bumps adds to ours and must be agreed against the specification's 3%.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Shift mode
+   * - dec_clk
+     - dec_clk
+     - 1.0 ns (1.0 GHz)
+     - 10 ns
+   * - fab_clk
+     - fab_clk
+     - 2.5 ns (400 MHz), asynchronous to dec_clk
+     - 10 ns
+
+dec_clk and fab_clk may have any phase relation. Every path between them
+passes a handshake or a synchronizer inside the block, so the chip needs no
+timing between the two.
+
+Insertion delay
+---------------
+
+A register's insertion delay is its clock latency from the port, taken midway
+between its early and late arrival so that the OCV derates cancel, with the
+clock port driven as by a BUFx4_ASAP7_75t_R. The ranges over all dec_clk
+registers come from our skew check on the flat netlists (tiles included). The
+top's mean, the tile clock pins and fab_clk come from the final stage report
+(``build/ldpc_cluster/reports/final.txt``), which has no typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 022)
+     - SS
+     - TT
+     - FF
+   * - dec_clk, all 24,916 registers, flat
+     - 464.7 to 545.6 ps
+     - 342.1 to 408.1 ps
+     - 272.6 to 332.2 ps
+   * - dec_clk, tile registers, flat
+     - 466.7 to 533.5 ps
+     - 347.9 to 405.8 ps
+     - 280.0 to 332.2 ps
+   * - dec_clk, mean of the top's 3,946 registers
+     - 488.2 ps
+     - figure from make handoff (run 024)
+     - 286.8 ps
+   * - dec_clk, tile clock pins
+     - 254.7 to 266.3 ps
+     - figure from make handoff (run 024)
+     - 158.6 to 169.2 ps
+   * - dec_clk, bank clock pins
+     - 471.8 to 475.8 ps
+     - 347.6 to 351.5 ps
+     - 276.3 to 280.4 ps
+   * - fab_clk, 200 registers
+     - 158.4 to 188.1 ps, mean 173.5 ps
+     - figure from make handoff (run 024)
+     - 90.1 to 111.0 ps, mean 99.3 ps
+
+The three cells marked "figure from make handoff (run 024)" are placeholders.
+Run 022 wrote no typical-corner report of the top's mean, the tile clock pins
+or fab_clk, and the team fills them in from the views of run 024.
+
+The bank clock pin arrivals are estimates too, because the load of the bank's
+clock pin comes from its one typical view.
+
+Port budgets
+------------
+
+The constraints (``constraints/ldpc_cluster.sdc``) give each port its delay
+outside the block, as the specification's port budgets (Budgets) set them and
+the sign-off limits hold them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional, outside the block
+     - Shift, outside the block
+   * - in_valid, in_data, in_ready
+     - dec_clk
+     - 500 ps
+     - 3,000 ps
+   * - out_valid, out_data, out_last, out_status, out_ready
+     - dec_clk
+     - 400 ps
+     - 3,000 ps
+   * - ahb_*
+     - fab_clk
+     - 1,100 ps
+     - 3,000 ps
+   * - fab_rst_n, scan_in[18], scan_out[18]
+     - fab_clk
+     - 500 ps
+     - 3,000 ps
+   * - scan_in[17:0], scan_out[17:0]
+     - dec_clk
+     - 500 ps
+     - 3,000 ps
+
+These budgets assume the following outside the block:
+
+- Each delay counts from the mean clock arrival of the block's own registers
+  on that clock (488.2 ps for dec_clk and 173.5 ps for fab_clk at SS, 286.8
+  and 99.3 ps at FF, run 022). The chip's registers that face the cluster
+  must be clocked at that time, or the difference comes out of the budget.
+  Sign-off keeps every port register of the block within 50 ps of the mean
+  on dec_clk and 125 ps on fab_clk (30.4 and 14.6 ps at SS in run 022).
+- The minimum delay outside is 0 on every port. An input may change from the
+  mean arrival on, and the block holds an output until then.
+- Every input, the clocks included, is driven as by a BUFx4_ASAP7_75t_R, and
+  every output drives 5 fF.
+- Both clocks carry 30 ps of setup and 8 ps of hold uncertainty, and cells and
+  wires 5% early and late derates. The outside logic should be timed the same
+  way.
+- scan_out has no setup check in the functional mode, where it carries
+  nothing.
+- dec_rst_n has no budget. It is asynchronous, and the block bounds its own
+  wire from the pin to the first synchronizer stage at 500 ps.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 20 30
+
+   * - Reset
+     - Kind
+     - Minimum low time
+     - Timing at the pin
+   * - dec_rst_n
+     - decoder reset, asynchronous at the pin, synchronized into dec_clk in
+       two stages
+     - 4 dec_clk cycles
+     - none outside the block
+   * - fab_rst_n
+     - AHB-Lite bus reset, released synchronously to fab_clk
+     - 2 fab_clk cycles
+     - 500 ps budget on fab_clk
+
+Both resets act synchronously inside the block, so each needs its clock running
+from before it is asserted until after it is released. Either can be applied
+alone, in any order or overlap with the other. After dec_rst_n the cluster
+takes no input until the configuration has crossed from fab_clk, so fab_clk
+must run too. What each reset does to its own domain, to the other and to the
+crossings is given in the interface specification (Resets).
+
+Scan
+====
+
+The block has full scan with 19 chains at its pins. Chain k runs from
+scan_in[k] to scan_out[k], and each chain holds one clock domain, so there is
+no lockup latch. The lengths and inversions below come from the trace of the
+routed netlist in our scan shift simulation (run 022).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Location
+     - Flops
+     - Inverts
+   * - 2t (t = 0 to 7)
+     - dec_clk
+     - tile t, first chain
+     - 1,311
+     - yes
+   * - 2t + 1 (t = 0 to 7)
+     - dec_clk
+     - tile t, second chain
+     - 1,310
+     - no
+   * - 16
+     - dec_clk
+     - top, west half
+     - 1,973
+     - yes
+   * - 17
+     - dec_clk
+     - top, east half
+     - 1,973
+     - yes
+   * - 18
+     - fab_clk
+     - top, the fab_clk registers
+     - 200
+     - no
+
+The scan flops (SDFH) have only a QN output, so a chain with an odd number of
+flops and no inverter inverts.
+
+Shift protocol, as the specification (Scan) and our scan shift simulation use
+it:
+
+- scan_en is 1 for the whole shift. Every clock gate then passes its clock, so
+  every chain shifts.
+- dec_clk and fab_clk both run at the shift period of 10 ns. The simulation
+  runs them on one waveform.
+- scan_en changes only while the clocks are stopped, with at least one shift
+  period (10 ns) between a change and the nearest clock edge on either side.
+  The tile's flow constraints time scan_en as a multicycle path on this
+  rule.
+- The functional inputs are held during the shift.
+- The longest chain takes 1,973 shift cycles to load or unload.
+- scan_out carries its chain only while scan_en is 1.
+
+The banks are on no chain. They are tested by the memory BIST over the
+AHB-Lite registers (interface specification, BIST). No capture cycle has been
+simulated and no test patterns exist, so capture is not verified.
+
+Power
+=====
+
+Power is taken at the typical corner from the idle, quarter-load and peak
+workload runs of the bench on the routed netlist with its extracted
+parasitics (run 022). Standard-cell power leaves the banks out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - Tiles
+     - Top
+     - Banks (estimate)
+     - Total
+   * - full (peak workload)
+     - 69.77 mW
+     - 60.06 mW
+     - 9.71 mW
+     - 5.65 mW
+     - 75.42 mW
+   * - quarter
+     - 22.94 mW (32.9%)
+     - 17.52 mW
+     - 5.42 mW
+     - 5.64 mW
+     - 28.58 mW
+   * - idle
+     - 3.95 mW (5.7%)
+     - 0.37 mW
+     - 3.58 mW
+     - 5.64 mW
+     - 9.59 mW
+
+The percentages are of full load, against the specification's 40% and 15%.
+The banks' figures come from the fakeram7_64x256 Liberty, which charges the
+clock pin in every cycle, enabled or not, so they hardly change with load. The
+banks are enabled in 22.2% of the cycles at full load, 6.25% at quarter load
+and never in idle (run 022). For the IR budget the specification counts 5 mW
+for each bank instead. The sign-off power of the cluster is 81.96 mW (run
+022), with each tile at the 7.11 mW of its own workload and the banks'
+share an estimate.
+
+The SRAM bank
+=============
+
+The kit gives fakeram7_64x256 a LEF, one Liberty view at a typical corner and
+an empty Verilog stub, and no layout. Our GDS holds an empty cell of that
+name at each bank's place, so the chip must merge a layout for it or put in a
+bank of its own. A replacement must fit the LEF (33.25 x 46.80 um, signal and
+supply pins on M4 along one edge, obstruction on M1 to M4) and behave as the
+project's model (read data one cycle after the read, whole-word writes).
+
+Every figure that rests on the bank is an estimate:
+
+- Timing through the banks. The paths from the collectors into the banks and
+  from the banks into the output stage, and the banks' clock pins, are timed
+  on the typical view with 10% derates each way at SS and FF. In run 022 the
+  flow's own worst hold at FF (+9.6 ps) is on such a path, into bank 1's write
+  data.
+- The banks' power, from their Liberty in the power runs (about 2.8 mW a
+  bank) and at the specification's 5 mW a bank in the IR budget.
+- DRC and LVS. Sign-off's drc and lvs of run 022 passed with the bank as an
+  empty cell, taken as its LEF pins. The DRC deck ran on 205 of the die's
+  1,025 windows, and 140,296 markers in 18 rule classes that stock blocks
+  break too were not judged. The kit has no LVS deck, so the metal and vias
+  were traced to the cells' pins and no device was extracted. The tiles were
+  traced to their pins, and each tile is checked inside by its own sign-off.
+- BIST has run against the project's model of the bank only.
+
+The kit has no antenna rules, so no antenna check was made and no diodes were
+inserted.
+
+With a real bank, the chip must repeat the timing of the bank paths at SS and
+FF, the power and IR figures, and DRC and LVS on the merged layout.
+
+Hand-off views
+==============
+
+``make handoff`` will write the views below. The target is being written, so
+the file names and the details of each view are provisional.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - View
+     - Content
+     - File (provisional)
+   * - GDS
+     - the routed cluster with the tiles' layout merged and an empty cell for
+       each bank
+     - ``ldpc_cluster.gds``
+   * - abstract
+     - outline, pins, obstructions and the supply straps, as LEF
+     - ``ldpc_cluster.lef``
+   * - timing
+     - Liberty at SS, TT and FF, with the clock insertion of each clock pin.
+       Arcs through the banks are estimates.
+     - ``ldpc_cluster_slow.lib``, ``ldpc_cluster_typical.lib``,
+       ``ldpc_cluster_fast.lib``
+   * - netlists
+     - Verilog of the top and of the tile, without fill and taps
+     - ``ldpc_cluster.v``, ``ldpc_tile.v``
+   * - parasitics
+     - SPEF of the top and of the tile, extracted with the platform's rules
+     - ``ldpc_cluster.spef``, ``ldpc_tile.spef``
+   * - constraints
+     - one SDC for each mode, functional and shift
+     - ``ldpc_cluster_func.sdc``, ``ldpc_cluster_shift.sdc``
+
+What the chip supplies
+======================
+
+- A bump of the right rail, with its pad and vias, at each of the 32 bump
+  positions, in the checkerboard phase that the orientation needs.
+- A layout and slow and fast timing views for fakeram7_64x256, or a bank of
+  its own that fits the LEF, and the checks above repeated with it.
+- dec_clk and fab_clk at the south pins, with the chip's facing registers
+  clocked at the block's mean arrival.
+- dec_rst_n and fab_rst_n for at least their minimum lengths, with both
+  clocks running.
+- The 19 scan chains, scan_en and the shift protocol above.
+- Its own supply drop up to the bumps, within what the specification's 3%
+  leaves.
+
+Open items
+==========
+
+- The typical-corner figures marked as placeholders above.
+- The cluster is not signed off. Its whole sign-off with the restated limits
+  has not run.
+- The figures are those of run 022, whose ECO and hold stages were run on the
+  routed database of run 016. Run 024 rebuilds both levels from a clean
+  checkout, and its figures may differ.
+- None of the hand-off views exists yet, and none has been read by a chip
+  flow.
