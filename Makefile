@@ -62,6 +62,7 @@ xcheck-fault:
 # FLOW BY LEVEL
 -include flow/tile.mk
 -include flow/cluster.mk
+-include flow/handoff.mk
 
 # OWN CHECKS AND SIMULATIONS
 # What the sign-off command does not measure, each with a -fault target.

@@ -265,3 +265,14 @@ review or a failing test, named in its commit.
      - 0
      - 76,513 with macros
      - 022_cluster_early_gate.rst
+   * - 023
+     - 2e43138 scripts, probe
+     - tile
+     - probe of the ECO stage without the named flop: stopped in the third route pass on the SI pin of runs 005 and 006 (DRT-1231); cause found in the router's window set-up, and the rule of flow/common/eco_pins.tcl
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,854 and 218 after passes 1 and 2
+     - \-
+     - 023_eco_pin_access.rst
