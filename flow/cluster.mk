@@ -142,14 +142,15 @@ $(CLUSTER_BUILD)/6_eco.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_route.odb $
 
 $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb ;
 
-# The tiles lined up, an early top gate group delayed and hold repaired once
-# more on the parasitics extracted after the ECO's route, and the changed nets
-# routed again.
+# The tiles lined up, an early top gate group delayed, slew on the routed
+# wires and hold repaired once more on the parasitics extracted after the
+# ECO's route, and the changed nets routed again.
 cluster-eco-hold: $(CLUSTER_BUILD)/6_eco_hold.odb
 
 $(CLUSTER_BUILD)/6_eco_hold.odb: $(call cluster_stamps,$(CLUSTER_BUILD)/6_eco.odb $(CLUSTER_BUILD)/6_eco.spef \
     flow/ldpc_cluster/eco_hold.tcl flow/ldpc_cluster/eco_route.tcl flow/common/eco_pins.tcl \
-    flow/ldpc_cluster/tile_alignment.tcl flow/ldpc_cluster/gate_alignment.tcl $(CLUSTER_ROUTE_COMMON))
+    flow/ldpc_cluster/tile_alignment.tcl flow/ldpc_cluster/gate_alignment.tcl flow/ldpc_cluster/routed_slew.tcl \
+    $(CLUSTER_ROUTE_COMMON))
 	$(CLUSTER_ROUTE_STAGE) -log $(CLUSTER_BUILD)/eco_hold.log flow/ldpc_cluster/eco_hold.tcl
 
 $(CLUSTER_BUILD)/6_eco.spef: $(CLUSTER_BUILD)/6_eco.odb ;

@@ -40,6 +40,11 @@ set gate_delays [delay_early_gates eco_hold_gate_delay]
 lassign [align_tiles eco_hold_again] again_before after again_aligned
 incr aligned $again_aligned
 
+# SLEW
+# On the parasitics of the ECO's route (see flow/ldpc_cluster/routed_slew.tcl).
+source flow/ldpc_cluster/routed_slew.tcl
+lassign [repair_routed_slew eco_hold_slew] slew_resized slew_buffers
+
 # HOLD
 # The first ECO repairs hold before its route, when the nets that its clock
 # buffers split have no parasitics and count as wires without load. Their
@@ -59,4 +64,5 @@ source flow/ldpc_cluster/eco_route.tcl
 set report [open $build/reports/eco_hold.txt a]
 puts $report [format "centre of the top's register range minus the tiles' %.1f ps at SS before the hold stage, %.1f after its buffers (%d)" $before $after $aligned]
 puts $report "delay buffers in front of an early top gate group: $gate_delays"
+puts $report "buffers resized for slew on the routed wires $slew_resized, clock buffers for slow sinks $slew_buffers"
 close $report
