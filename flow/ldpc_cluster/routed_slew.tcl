@@ -6,12 +6,17 @@
 # registers at the far end of one leaf net (64.8 ps at SS, 60.7 ps at TT
 # against 60 ps). On the parasitics of the ECO's route, each buffer whose
 # output is over the signal limit less the margin is swapped for a stronger
-# buffer of its flavour, and the clock sinks over the ECO's target get one
-# clock buffer for each net, halfway from its driver to their centre.
+# buffer of its flavour, and the clock sinks over 60 ps at SS get one clock
+# buffer for each net, halfway from its driver to their centre. Sign-off
+# holds clock pins to 60 ps at TT, where these wires read about 6% less than
+# at SS. The ECO's own target of 50 ps at SS, tried here first, also put a
+# second buffer in front of a register that the ECO had already given one,
+# which made it the cluster's latest register (skew 101.0 ps at SS against
+# 100 ps).
 proc repair_routed_slew {stage} {
   set signal_limit 320          ;# ps, the constraints' limit
   set signal_margin 30          ;# ps
-  set clock_target 50           ;# ps at SS, as in the ECO
+  set clock_target 60           ;# ps at SS
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::find_timing
