@@ -276,3 +276,25 @@ review or a failing test, named in its commit.
      - 1,854 and 218 after passes 1 and 2
      - \-
      - 023_eco_pin_access.rst
+   * - 024
+     - 091ff86
+     - both
+     - make signoff from a clean checkout with the ECO rule, in three passes (cluster sign-off failed on slew, then flat skew 101.0 ps; each fixed in the hold stage): both levels to GDS, tile and cluster SIGNOFF PASS; own simulations passed; own checks failed on flat hold at FF (-5.9 ps, tile outputs into the top)
+     - +13.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 76,524 with macros
+     - 024_clean_make_signoff.rst
+   * - 025
+     - 091ff86 (run 024's files)
+     - both
+     - sign-off with --release on run 024's files: SIGNOFF PASS at both levels
+     - +13.4
+     - 0
+     - +7.7
+     - \-
+     - \-
+     - \-
+     - 025_release_1_0.rst

@@ -8,19 +8,19 @@ ldpc_cluster,bench_sram_enable_pct_quarter,6.25
 ldpc_cluster,bench_values_per_cycle,56.89
 ldpc_cluster,bench_workload_from_ns,103.5
 ldpc_cluster,bench_workload_to_ns,1255.5
-ldpc_cluster,cell_area_um2,2998.35
+ldpc_cluster,cell_area_um2,3008.38
 ldpc_cluster,core_area_um2,98130.8
 ldpc_cluster,die_area_um2,99850.5
 ldpc_cluster,excepted_endpoints,567
 ldpc_cluster,exceptions,9
-ldpc_cluster,hold_slack_ns,0.009572
+ldpc_cluster,hold_slack_ns,0.0077
 ldpc_cluster,max_delays_ns,1.5
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,81.9601
-ldpc_cluster,setup_slack_ns,0.022591
+ldpc_cluster,power_mw,81.9596
+ldpc_cluster,setup_slack_ns,0.013361
 ldpc_cluster,synth_cells,13107
 ldpc_cluster,timed_endpoints,22125
-ldpc_cluster,wire_length_um,316243
+ldpc_cluster,wire_length_um,316447
 ldpc_tile,bench_cycles,1292
 ldpc_tile,bench_cycles_per_frame,35
 ldpc_tile,cell_area_um2,4433.87
@@ -28,10 +28,10 @@ ldpc_tile,core_area_um2,8377.74
 ldpc_tile,die_area_um2,8777.82
 ldpc_tile,excepted_endpoints,0
 ldpc_tile,exceptions,2
-ldpc_tile,hold_slack_ns,0.012755
+ldpc_tile,hold_slack_ns,0.012903
 ldpc_tile,period_ns,1
-ldpc_tile,power_mw,7.10654
+ldpc_tile,power_mw,7.10651
 ldpc_tile,setup_slack_ns,0.009848
 ldpc_tile,synth_cells,31892
 ldpc_tile,timed_endpoints,10656
-ldpc_tile,wire_length_um,264014
+ldpc_tile,wire_length_um,264013

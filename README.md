@@ -7,114 +7,129 @@ the tile clock gates. Each tile decodes one 256-bit frame of a quasi-cyclic
 LDPC code (length 256, 48 checks, column weight 3, row weight 16) in at most
 32 cycles. The cluster takes 64 channel values a cycle on a valid/ready input,
 dispatches frames round-robin and releases the decisions in order on a 64-bit
-output. Both levels are built from a clean checkout to GDS by `make signoff`
-(runs 016 and 020; the cluster's hold stage has changed since, and run 022
-ran it through make from run 016's routed database). The tile is signed off (SIGNOFF PASS, runs 012, 016 and
-020); the cluster after its ECO and hold stages (run 022) has a whole
-sign-off run with every check passed and one item open, the throughput goal,
-and meets every target of our own checks: see Status.
+output. Chip integration takes the cluster as a hard block (`doc/integration.rst`).
 
-![Routed tile](doc/images/tile_routed.png)
+![Routed cluster](doc/images/cluster_routed.png)
 
-*The routed tile after its ECO, 91.5 um square, pins on its south edge (run
-012). The routed cluster of run 022 is in `doc/images/cluster_routed.png`,
-its placement in `doc/images/cluster_placed.png`.*
+*The routed cluster of run 024, 408.2 x 244.6 um: M2 to M6 and the pins,
+drawn from its GDS by `flow/common/route_picture.py`. The tiles stand in two
+rows around the spine, with the banks at its east end.*
 
 ## Targets and results
 
-Figures come from the runs named, on the commits that `runs/runs.rst` gives;
-the README's own commit is the one that carries it. Timing is at SS (0.63 V,
-100 C) and FF with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Sign-off
-verdicts and their figures are in `runs/signoff.csv` and the run records.
+Every figure comes from run 024, `make signoff` from a clean checkout at
+commit 091ff86, unless its row names another run. Timing is at SS (0.63 V,
+100 C) and FF with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Figures
+marked *estimate* rest on the SRAM bank, which has no layout and only a
+typical timing view in the kit.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| dec_clk, tile | 1.0 GHz | sign-off PASS: setup +9.8 ps at SS, hold +12.8 ps at FF | 012, 016, 020 |
-| dec_clk, cluster | 1.0 GHz | sign-off OPEN (goals only): setup +22.6 ps at SS, hold +9.6 ps at FF | 022 |
-| tile outline | square, 50% | 91.53 um square, 50.8% placed, 53.3% after the ECO | 002, 012 |
-| cluster outline | rows of four tiles, channels at most 10 um | 408.2 x 244.6 um die, 9.99 um channels | 004 |
-| tile cells | about 25,000 | 31,892 synthesized (28,959 logic) | 003 |
-| top cells | about 12,000 | 13,107 synthesized (sign-off count) | 013 |
-| throughput | at least 56.8 values a cycle (restated at RTL freeze for one buffer a tile) | 56.89 | bench |
-| tile die area | at most 8,950 um2 | 8,777.8 um2 | 020 |
-| cluster die area | at most 101,500 um2 | 99,850.5 um2 | 022 |
-| skew in a tile | 80 ps | 55.0 ps at SS, 46.3 ps at TT, 41.4 ps at FF (own check, flat, in the routed cluster) | 022 |
-| skew across the cluster | 100 ps | 80.9 ps at SS, 65.9 ps at TT, 59.6 ps at FF over the flat arrivals of all 24,916 registers (own check) | 022 |
-| idle power | at most 15% of full load | 3.95 of 69.77 mW standard-cell power (5.7%), routed netlist and parasitics | 022 |
-| quarter-load power | at most 40% of full load | 22.94 mW (32.9%) | 022 |
-| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 022 |
-| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and the routed cluster's netlist) | 022 |
-| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.67% on VDD, 1.66% on VSS (own check, with the simulated activity of tiles and top) | 022 |
-| SLVT share | at most 25% | 0% (no SLVT cell is used) | 003, 009 |
-| tile DRC and LVS | clean | clean (drc and lvs pass) | 012 |
-| tile power, its own workload | - | 7.11 mW (sign-off power) | 012 |
-| cluster power | - | 81.96 mW (sign-off power, each tile at its own 7.11 mW); 75.42 mW from the cluster's own workload on its netlist (own check) | 022 |
-| cluster DRC and LVS | clean | clean (drc and lvs pass; the bank is a black box without layout) | 022 |
+| dec_clk, tile | 1.0 GHz | SIGNOFF PASS: setup +9.8 ps at SS, hold +12.9 ps at FF | 024 |
+| dec_clk, cluster | 1.0 GHz | SIGNOFF PASS: setup +13.4 ps at SS, hold +7.7 ps at FF (paths through the banks: estimate) | 024 |
+| tile outline | square, 50% of the placed cell area, at most 8,950 um2 | 93.69 um square die (8,777.8 um2), 91.53 um core, 53.3% after the ECO | 024 |
+| cluster outline | two rows of four tiles, channels at most 10 um, at most 101,500 um2 | 408.2 x 244.6 um die (99,850.5 um2), 9.99 um channels | 024 |
+| tile cells | about 25,000 | 31,892 synthesized | 024 |
+| top cells | about 12,000 | 13,107 synthesized | 024 |
+| throughput | at least 56.8 values a cycle | 56.89 | 024 (bench) |
+| skew in a tile | 80 ps | 55.0 ps at SS, 46.3 ps at TT, 41.4 ps at FF (own check, flat, in the routed cluster) | 024 |
+| skew across the cluster | 100 ps | 83.5 ps at SS, 61.4 ps at TT, 53.0 ps at FF over the flat arrivals of all 24,916 registers (own check) | 024 |
+| idle power | at most 15% of full load | 3.89 of 69.78 mW standard-cell power (5.6%), routed netlist and parasitics | 024 |
+| quarter-load power | at most 40% of full load | 22.90 mW (32.8%) | 024 |
+| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 024 |
+| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and the routed cluster's netlist) | 024 |
+| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.69% on VDD, 1.72% on VSS (own check; banks at 5 mW each: estimate) | 024 |
+| SLVT share | at most 25% | 0% (no SLVT cell is used) | 024 |
+| tile DRC and LVS | clean | drc and lvs pass | 024 |
+| cluster DRC and LVS | clean | drc and lvs pass, with the bank as an empty cell (estimate) | 024 |
+| tile power, its own workload | - | 7.11 mW (sign-off power) | 024 |
+| cluster power | - | 81.96 mW (sign-off power, each tile at its own 7.11 mW, banks at 5 mW each: estimate) | 024 |
 
 ## Status
 
-The tile is signed off. The cluster's sign-off is OPEN: every check passes
-and the throughput goal stays open against a limit that misstates the
-requirements. Every target of our own checks is met on the cluster of run
-022. RTL is frozen at commit 1ab7996: later RTL changes need a reason from a
-report, a review or a failing test.
+Both levels are built from a clean checkout by `make signoff` (run 024),
+and both are signed off: `signoff run` gives SIGNOFF PASS for `ldpc_tile`
+and for `ldpc_cluster`, with `--release` as well (run 025), and
+`signoff/pending` is empty. One check of our own fails on that run: flat
+timing across the hierarchy reads hold at FF as -5.9 ps (TNS -10.4 ps), on
+the path from u_tile0's res_data[36] to the top's capture register, where
+sign-off, which times the tiles by their views, reads +7.7 ps. Every other
+own check and every netlist simulation of `make signoff` passes. RTL is
+frozen at commit 1ab7996: later RTL changes need a reason from a report, a
+review or a failing test.
 
 Closed:
 
-- `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-  sign-off command on each and then our own simulations and checks: run 016
-  (2 h 45 min at 10 threads), and run 020 at 5deaf54 (5 h 1 min at 8
-  threads beside other runs), which gave the same tile and the same cluster
-  layout as run 019, tile PASS, cluster OPEN on the throughput goal alone,
-  and every own check passed. Since run 020 the cluster's ECO and hold
-  stages have changed (the early gate group of run 022); run 022 ran them
-  through `make cluster-final` from the routed database of run 016, and
-  the clean rebuild has not been repeated with them.
-- Both levels are placed on their designed floorplans within the placement
-  target (runs 002 and 004).
-- All twelve cluster bench runs and the nine tile bench runs pass, with
-  coverage (cluster 99.6% of lines and 99.1% of branches, tile 98.4% and
-  97.9%) and mutants (cluster 29 of 30 and 19 of 20, tile 30 of 30 and
+- Sign-off of both levels from one clean build (run 024). The ECO stages of
+  both levels route only the nets they change and the nets of pins that the
+  router could not reach from their old wiring (`doc/flow.rst`, ECO
+  routing; run 023 found the cause in the router). The hold stage repairs
+  slew on the routed wires, which the first pass of run 024 had left over
+  the limits on five pins.
+- Function: all twelve cluster bench runs and the nine tile bench runs pass,
+  with coverage (cluster 99.6% of lines and 99.1% of branches, tile 98.4%
+  and 97.9%) and mutants (cluster 29 of 30 and 19 of 20, tile 30 of 30 and
   20 of 20) in CI. The cluster's two survivors are explained in
   `doc/verification.rst`.
-- The tile is signed off: `signoff run signoff/ldpc_tile.toml` gave SIGNOFF
-  PASS on the routed tile after its ECO stage (run 012, recorded in
-  `runs/signoff.csv`), with setup +9.8 ps at SS and hold +12.8 ps at FF, and
-  the same figures again from clean checkouts (runs 016 and 020).
-- The cluster closes timing after its ECO and hold stages (run 022): the ECO
-  repairs the clock slew, the output slew and hold of run 013 and routes the
-  whole block again from its guides; the hold stage lines the tiles' clock
-  up with the top's registers on the ECO's extracted parasitics, delays the
-  one top gate group that arrived ahead of every other register (the
-  broadcast gate's clone, one delay buffer), lines the tiles up again,
-  repairs hold once more and routes again. Its whole sign-off run gave
-  `SIGNOFF OPEN ldpc_cluster (not signed off): 28 passed; open: goals`,
-  recorded in `runs/signoff.csv`, with setup +22.6 ps at SS, hold +9.6 ps
-  at FF, no router marker, and drc and lvs passing.
-- Our own checks on run 022: flat timing across the hierarchy passes in both
-  modes at SS and FF (hold +4.0 ps at FF); skew at SS, TT and FF (the check
-  takes all three corners since run 021) 55.0, 46.3 and 41.4 ps inside each
-  tile and 80.9, 65.9 and 59.6 ps across the cluster (96.3 ps at SS in run
-  019, whose low end was the broadcast gate's clone alone); SLVT 0%; every
-  layout target; scan shift through all 19 chains, SRAM enables and BIST;
-  idle power 5.7% and quarter load 32.9% of full load; static drop at 1.25
-  times the workload's power 1.67% on VDD and 1.66% on VSS (3% wanted).
-- The power ratios are measured with the top's own activity: each power run
-  is recorded at the cluster's ports in Verilator and replayed in Icarus on
-  the same netlist, which must give the recorded outputs at every dec_clk
-  edge (`doc/netlist_simulations.rst`, Power ratios). Verilator stops on
-  every build that traces the top's own nets.
+- Our own checks on run 024, apart from flat hold at FF: flat setup +9.8 ps
+  at SS, flat hold +3.4 ps at SS, shift mode +54.0 and +9.7 ps hold at SS
+  and FF; skew, SLVT, layout targets and static drop as in the table; scan
+  shift through all 19 chains, SRAM enables and BIST on the final netlist;
+  power ratios 5.6% and 32.8%.
+- Hand-off: `make handoff` writes the views that integration takes, and
+  `make handoff-check` reads them back (`doc/integration.rst`).
 
-Open, with the reason (`signoff/pending` carries the sign-off items):
+Open, and known weaknesses:
 
-- The cluster's whole sign-off with the restated limits has not run yet.
-- Weaknesses we know of: flat hold at FF has 4.0 ps (a scan input port's
-  path into a tile); the skew across the cluster (19.1 ps to spare at SS)
-  is the top's own span, whose high end is a few registers on the ungated
-  tree (the reset synchronizer, the result rows' bus registers); the top's
-  activity comes from a second simulator with the tile as its RTL, tied to
-  the Verilator run at the ports only (`doc/netlist_simulations.rst`, Not
-  covered).
+- Flat hold at FF: -5.9 ps and -2.1, -1.0, -0.8 and -0.6 ps on four more
+  endpoints, tile outputs into the top's capture registers (own check,
+  run 024). The hold stage repairs hold with the tiles as their views, as
+  sign-off times them (+7.7 ps at worst). The top's tree was delayed by one
+  more buffer in this run's hold stage, which moved these capture clocks
+  later. A larger hold margin on paths out of the tiles, and a rerun from
+  the hold stage, should close it.
+- The SRAM bank (fakeram7_64x256) has no layout and only a typical timing
+  view in the kit. The GDS holds an empty cell for it, so the cluster's DRC
+  and LVS, its timing through the banks and the banks' power are estimates
+  (`doc/integration.rst`, The SRAM bank).
+- Run 024 took three passes of `make signoff` in one clone: the first
+  failed the cluster's sign-off on slew, and the second failed our own skew
+  check at 101.0 ps; each fix went into the hold stage, and each pass ran
+  again from that stage (`runs/024_clean_make_signoff.rst`). A single
+  uninterrupted pass from an empty build has not been run with the final
+  scripts.
+- 34 dec_clk clock buffers of the cluster drive nothing (28 leaf buffers and
+  6 delay buffers), left when the clock tree stage moves gates up the tree
+  builder's chains. Besides, the tree builder's 413 dummy loads stand in the
+  netlist, as in every block it builds.
+- Flat hold at SS has 3.4 ps. The tile's skew is 55.0 ps at SS against our
+  aim of about 40 ps.
+- The top's power activity comes from a replay in Icarus with the tile as
+  its RTL, tied to the Verilator run at the ports only; the netlist
+  simulations use our own models of the kit's flops and clock gates.
+- Two cluster mutants survive, with reasons in `doc/verification.rst`.
+- `write_timing_model` leaves a tile's own insertion delay out of the
+  clock tree paths, so `make handoff` measures them in the same session and
+  writes them over the tool's values. The abstract leaves a 1.057 um strip
+  along the north edge unobstructed, where the block has no shape. No chip
+  flow has read the hand-off views.
+- In shift mode OpenSTA passes no rising edge through a clock gate whose
+  test enable is held at 1, so the shift SDC's reference register is chosen
+  among the 61 top registers that it times; sign-off times them all.
+
+## Release 1.0
+
+Release 1.0 is held back by the flat hold miss above. On run 024's files
+the release bars pass at both levels (run 025: `signoff run
+signoff/ldpc_tile.toml --release` and `signoff run signoff/ldpc_cluster.toml
+--release` each give SIGNOFF PASS), and the deliverables of the
+requirements hold there: the tile's GDS and the cluster's GDS with the tiles
+merged (`make handoff`), the power ratios measured on the routed cluster with
+activity from the idle, quarter-load and full-load runs (`make gls-power`),
+and the BIST and SRAM-enable simulations passing on the final netlist (`make
+gls-sram`). The design, constraints and flow files of those runs are those
+of 091ff86. The release is to be made from a run that also passes our flat
+hold check.
 
 ## Checks of our own
 
@@ -136,12 +151,14 @@ fail once on a bad input through its fault target.
 | SRAM enables and BIST on the netlist | `make gls-sram` | `make gls-sram-fault` (a bank enable tied high) |
 | power ratios of idle and quarter load, with the share of pins annotated | `make gls-power` | `make gls-power-fault` (scaled idle activity, seven tiles cut from the quarter run) |
 | replay of the power runs in Icarus for the top's activity | `make gls-activity` | `make gls-replay-fault` (a flipped output, a late window, a net missing from the dump) |
+| read-back of the hand-off views (link, pins, SPEF annotation, SDC objects) | `make handoff-check` | `make handoff-check-fault` (a pin, a SPEF net, an SDC port) |
 
-`make own-checks`, `make own-checks-fault` and `make own-sims` run these
-groups. The netlist simulations use our own models of the kit's flops and
-clock gates (`tests/gls/asap7_sequential.v`), because Verilator evaluates the
-kit's sequential models as blocking assignments. The constraints set no
-clock-path slew limit, so no clock-path slew check applies.
+`make own-checks`, `make own-checks-fault` and `make own-sims` run the
+layout, timing and simulation groups. The netlist simulations use our own
+models of the kit's flops and clock gates (`tests/gls/asap7_sequential.v`),
+because Verilator evaluates the kit's sequential models as blocking
+assignments. The constraints set no clock-path slew limit, so no clock-path
+slew check applies.
 
 ## Using it
 
@@ -162,9 +179,13 @@ you like.
 | `make tile-final tile-views` | the tile to GDS, and its views for the cluster |
 | `make cluster-final` | the cluster to GDS, through its ECO and hold stages |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each (recorded in `runs/signoff.csv`), then our own checks and simulations; each step's log is in `build/signoff_logs` |
+| `make handoff` | the integration views in `build/handoff` from the final databases, without running a stage (`doc/integration.rst`) |
+| `make handoff-check`, `make handoff-check-fault` | read-back of those views, and its fault cases |
+| `signoff run signoff/ldpc_tile.toml --release`, `signoff run signoff/ldpc_cluster.toml --release` | the release bars on the built files |
 
 Documents: `doc/spec.rst` (the specification), `doc/interface.rst` (ports,
-registers and resets), `doc/design_review.rst`, `doc/flow.rst`,
-`doc/verification.rst`, `doc/checks.rst` (our own layout and timing checks),
-`doc/netlist_simulations.rst`. Runs are recorded in `runs/`, and the
-sign-off figures in `runs/signoff.csv`.
+registers and resets), `doc/integration.rst` (integration notes for the chip
+team), `doc/design_review.rst`, `doc/flow.rst`, `doc/verification.rst`,
+`doc/checks.rst` (our own layout and timing checks),
+`doc/netlist_simulations.rst`. Runs are recorded in `runs/`, and the sign-off
+figures in `runs/signoff.csv`.
