@@ -181,30 +181,35 @@ tile, is counted twice.
 Results
 =======
 
-``make own-checks`` and ``make own-checks-fault`` ran on the routed tile of
-run 016 (whose ``final.v`` is that of runs 012 and 020) and the routed
-cluster of run 022, with the peak workload's activity from the simulation of
-that cluster's netlist (413 of 1,054,886 pins unannotated, netlist
-simulations document, Power ratios). Every check passed.
+``make own-checks`` ran in run 024 on the routed tile and cluster of that
+run, with the peak workload's activity from the simulation of that cluster's
+netlist (418 of 1,055,152 pins unannotated, netlist simulations document,
+Power ratios). Every check passed except flat timing, whose functional
+session at FF failed on hold. The tile's ``final.v`` is that of runs 012,
+016 and 020.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 54 20
 
    * - Item
-     - Run 022
+     - Run 024
      - Limit
    * - flat timing, func, SS
-     - setup +9.8 ps (inside the tile), hold +29.1 ps
+     - setup +9.8 ps (inside the tile), hold +3.4 ps (u_tile5's res_data[5]
+       into its capture register in the result row)
      - at least 0 ps
    * - flat timing, func, FF
-     - setup +201.4 ps, hold +4.0 ps (scan_in[2] into a tile's scan input)
+     - FAIL: setup +214.4 ps, hold -5.9 ps (TNS -10.4 ps) on five endpoints,
+       u_tile0's res_data[36], [43], [30] and [26] into the capture
+       registers of bank 0's result row, column 0, and u_tile5's
+       res_data[5] (-0.6 ps)
      - at least 0 ps
    * - flat timing, shift, SS and FF
-     - setup +424.3 and +464.1 ps, hold +51.8 and +13.4 ps
+     - setup +417.2 and +461.8 ps, hold +54.0 and +9.7 ps
      - at least 0 ps
    * - flat timing, func, TT (printed, not judged)
-     - setup +136.7 ps, hold +16.5 ps
+     - setup +159.8 ps, hold +0.2 ps (u_tile5's res_data[5], as at SS)
      -
    * - parasitics, every session
      - no driver with loads lacks parasitics (2,336 drivers without loads
@@ -214,24 +219,25 @@ simulations document, Power ratios). Every check passed.
      - 55.0, 46.3 and 41.4 ps
      - 80 ps
    * - skew across the cluster, SS
-     - 80.9 ps over 24,916 registers (464.7 to 545.6 ps, all of it the
-       top's span, with the tiles' registers at 466.7 to 533.5 ps)
+     - 83.5 ps over 24,916 registers (464.9 to 548.3 ps), from the earliest
+       tile register to the latest top register (tiles 464.9 to 523.4 ps,
+       top 466.8 to 548.3 ps)
      - 100 ps
    * - skew across the cluster, TT
-     - 65.9 ps (342.1 to 408.1 ps, the top's span, with the tiles'
-       registers at 347.9 to 405.8 ps)
+     - 61.4 ps (346.4 to 407.8 ps, with the top at 346.8 to 407.8 ps and
+       the tiles' registers at 346.4 to 397.2 ps)
      - 100 ps
    * - skew across the cluster, FF
-     - 59.6 ps (272.6 to 332.2 ps, with the top at 272.6 to 331.3 ps and
-       the tiles' registers at 280.0 to 332.2 ps)
+     - 53.0 ps (275.5 to 328.5 ps, the top's span, with the tiles' registers
+       at 278.5 to 324.4 ps)
      - 100 ps
    * - SRAM clock pins from the registers' mean (info, estimates, since the
        pins' load comes from the bank's typical view)
-     - -28.4 and -24.4 ps at SS, -27.6 and -23.7 ps at TT, -27.4 and
-       -23.3 ps at FF (banks 0 and 1)
+     - -19.5 and -20.4 ps at SS, -20.3 and -21.6 ps at TT, -20.7 and
+       -21.5 ps at FF (banks 0 and 1)
      -
    * - SLVT share
-     - 0 of 33,860 cells in each tile, 0 of 18,838 in the top, 0 of 289,718
+     - 0 of 33,860 cells in each tile, 0 of 18,971 in the top, 0 of 289,851
        in the cluster
      - 25%
    * - layout, tile
@@ -242,59 +248,72 @@ simulations document, Power ratios). Every check passed.
      - every target met: 395 pins on their sides, tiles R0 and MX, banks
        facing each other, no cell in a keep-out, channels of 9.99 um, 19
        chains, signal wires up to M7. Utilization (info) 78.0% of the core
-       with the macros, standard cells on 12.8% of the core outside them.
+       with the macros, standard cells on 12.9% of the core outside them.
      - specification, Floorplan
    * - static drop, VDD
-     - tile 2.52 mV + top 9.18 mV = 11.70 mV, 1.67% of 0.7 V
+     - tile 2.52 mV + top 9.33 mV = 11.85 mV, 1.69% of 0.7 V
      - 3%
    * - static drop, VSS
-     - tile 2.15 mV + top 9.46 mV = 11.61 mV, 1.66% of 0.7 V
+     - tile 2.15 mV + top 9.90 mV = 12.05 mV, 1.72% of 0.7 V
      - 3%
 
-The drop is taken at 99.72 mW, 1.25 times the workload's 79.77 mW (the top
-9.71 mW, the tiles 7.32 to 7.60 mW each, each bank at 5 mW). The tile copy
+The failing hold paths run from a tile's result register to the top's
+capture register of that tile's column. On the worst of them the launch clock
+passes the delay buffer that the hold stage put in front of the tiles' trunk
+(``eco_hold_tile_delay``), and the capture clock the one that its second
+alignment put in front of the top's tree (``eco_hold_again_top_delay``). The
+flow and sign-off time the tiles by their views and pass hold at FF (+9.5 and
++7.7 ps). The flat session, which traces the clock through each tile's own
+tree, does not. The cause has not been studied further, and no stage has been
+changed for it.
+
+The drop is taken at 99.72 mW, 1.25 times the workload's 79.78 mW (the top
+9.72 mW, the tiles 7.32 to 7.60 mW each, each bank at 5 mW). The tile copy
 that draws most is ``u_tile4``. The flat slacks of paths through the banks and
 the banks' share of the drop are estimates.
 
 Fault cases
 -----------
 
-Every check passes on the clean inputs of run 022, so each fault case below
-turns a pass into a failure. The lines are from ``make own-checks-fault`` on
-those inputs.
+The lines are from ``make own-checks-fault`` in run 024, which passed. Each
+fault case fails a check that passed on the clean inputs of that run. The
+flat timing fault case runs the functional session at SS only, which passed
+on the clean inputs, while the session at FF failed on hold (Results).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Seen (run 022)
+     - Seen (run 024)
    * - ``own-flat-timing-fault``
      - ``FAIL parasitics func slow: 33549 drivers with loads and no
        parasitics (u_tile3 33549)``, and in no other tile
    * - ``own-skew-fault``
-     - ``FAIL tile skew u_tile0 slow: 187.3 ps`` and the same in the other
+     - ``FAIL tile skew u_tile0 slow: 187.2 ps`` and the same in the other
        seven copies, and with two corners missing ``FAIL inputs: no arrivals
        for the corner(s) typical, fast; read: slow``
    * - ``own-slvt-fault``
-     - each tile 100%, the cluster 93.50%, the top 0% and passing
+     - each tile 100%, the cluster 93.45%, the top 0% and passing
    * - ``own-layout-fault``
      - ``FAIL tile channels: widest channel between tiles of a row
-       29.99 um``, with the keep-outs failing too (25,958 standard cells
+       29.99 um``, with the keep-outs failing too (25,974 standard cells
        within 1 um of a macro), and ``FAIL routed layers: ... above it on M7
        (net busy)`` alone
    * - ``own-ir-fault``
-     - both rails fail at ten times the power, 15.07% on VDD and 14.87% on
+     - both rails fail at ten times the power, 15.90% on VDD and 15.50% on
        VSS
 
 Open items
 ==========
 
-- Skew across the cluster passes with 19.1 ps to spare at SS. It is the
-  top's own span, whose high end is a few registers on the ungated tree (the
-  reset synchronizer's first stage at 545.6 ps, the result rows' bus
-  registers), which no stage moves earlier.
-- Flat hold at FF has 4.0 ps, on the path from scan_in[2] into a tile's scan
-  input.
+- Flat hold at FF fails by 5.9 ps in run 024, on five paths from a tile's
+  result register into the top's result row (Results). The same kind of
+  path has 3.4 ps at SS and 0.2 ps at TT.
+- Skew across the cluster passes with 16.5 ps to spare at SS (run 024). Its
+  high end is a few top registers (bank 0's result row bus registers up to
+  548.3 ps, tile_clock_enable[7] at 545.0 ps), which no stage moves earlier,
+  and its low end the earliest registers of u_tile4 and u_tile5
+  (464.9 ps).
 - OpenSTA's annotation report lists every tile input as a load that the
   top's network does not reach, so the tile-side wire of each input (from
   the tile's pin to its first cell) is probably left out of its delay. We

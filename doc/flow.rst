@@ -1101,8 +1101,10 @@ corners and then:
 2. delays a top gate group that comes out ahead of every other register
    (``flow/ldpc_cluster/gate_alignment.tcl``, below)
 3. lines the tiles up again on the top's new range
-4. repairs hold with the 10 ps margin and the scan_en case lifted
-5. legalizes and routes the changes as the ECO does
+4. repairs slew on the routed wires (``flow/ldpc_cluster/routed_slew.tcl``,
+   below)
+5. repairs hold with the 10 ps margin and the scan_en case lifted
+6. legalizes and routes the changes as the ECO does
 
 It writes ``6_eco_hold.odb`` and ``reports/eco_hold.txt``, and finish reads
 ``6_eco_hold.odb``.
@@ -1119,6 +1121,21 @@ other group is passed over. The registers that it captures into arrive later,
 and hold is repaired after this step. Before this step, the 192 registers
 behind the clone of the dispatch's broadcast gate alone made the low end of
 the skew across the cluster (run 021).
+
+The ECO's ``repair_design`` judges slew on estimated wires and its clock-sink
+step runs before its route, and the ECO routes again only the nets it
+changes. So a net whose routed wire sets its slew can stay over a limit. On
+the parasitics of the ECO's route, the stage swaps every buffer whose output
+is within 30 ps of the 320 ps limit at SS for BUFx6f of its flavour, reports
+any other driver over that and stops on one over the limit, and gives the
+clock sinks over 60 ps at SS one clock buffer a net, halfway from the driver
+to their centre. Sign-off holds clock pins to 60 ps at TT, where these wires
+read about 6% less than at SS. In the first pass of run 024 two buffers into
+four and three tiles' pins (0.329 and 0.322 ns at SS) and three result-row
+clock pins (60.7 ps at TT) failed sign-off. The step's first version used the
+ECO's 50 ps target, which put a second buffer in front of a register that the
+ECO had already buffered, and the flat skew across the cluster rose to
+101.0 ps at SS (run 024).
 
 In run 022 the stage put one delay buffer in front of the tile trunk (centres
 13.8 ps apart, then 5.9 ps the other way) and one in front of the broadcast
@@ -1156,8 +1173,7 @@ Results
 
 Timing is the flow's own, with both corners in one session. The skew is the
 flow's estimate across all dec_clk registers of the cluster, the tiles' by
-their views. The stages up to the route are those of runs 013 and 016, which
-gave the same figures, and the ECO and hold stage those of run 022.
+their views. Every row is from the clean rebuild of run 024.
 
 .. list-table::
    :header-rows: 1
@@ -1169,59 +1185,67 @@ gave the same figures, and the ECO and hold stage those of run 022.
      - Top registers SS
      - Tile registers SS (views)
    * - ``5_cts.odb``
-     - +18.3 ps
-     - +7.3 ps
-     - 68.8 ps
-     - 490.9 to 554.1 ps
-     - 485.2 to 552.9 ps
+     - +11.3 ps
+     - +8.9 ps
+     - 84.0 ps
+     - 497.1 to 568.9 ps
+     - 484.9 to 552.6 ps
    * - ``6_1_grt.odb``
-     - +12.3 ps
-     - +3.3 ps
-     - 82.6 ps
-     - 513.5 to 577.3 ps
-     - 494.7 to 563.4 ps
+     - -8.1 ps (TNS -9.3)
+     - +6.1 ps
+     - 94.6 ps
+     - 508.2 to 589.4 ps
+     - 494.8 to 563.6 ps
    * - ``6_route.odb`` (extracted)
-     - +8.4 ps
-     - -2.4 ps (TNS -6.5)
-     - 109.5 ps
-     - 432.8 to 510.9 ps
-     - 469.4 to 542.3 ps
+     - +12.9 ps
+     - +1.3 ps
+     - 85.4 ps
+     - 449.4 to 520.9 ps
+     - 471.6 to 534.7 ps
    * - ``6_eco.odb`` (extracted)
-     - +15.1 ps
-     - -11.6 ps (TNS -39.4)
-     - 99.0 ps
-     - 451.5 to 548.1 ps
-     - 449.1 to 523.1 ps
+     - +13.6 ps
+     - -6.3 ps (TNS -11.9)
+     - 89.6 ps
+     - 449.5 to 539.1 ps
+     - 451.7 to 515.6 ps
    * - ``6_eco_hold.odb``, ``final.odb`` (extracted)
-     - +22.6 ps
-     - +9.6 ps
-     - 80.9 ps
-     - 464.7 to 545.6 ps
-     - 471.9 to 543.8 ps
+     - +13.4 ps
+     - +9.5 ps
+     - 81.5 ps
+     - 466.8 to 548.3 ps
+     - 470.0 to 533.8 ps
 
-Global routing had no overflow (12.6% of the resources, M2 18.5%, M7 0.4%,
-347,332 um of wire), and the detailed router's passes left 7,368, 736, 393,
-7, 2 and 0 markers (runs 013 and 016). The ECO and the hold stage each ended
-with no marker. Sign-off of ``final.*`` gave setup +22.6 ps at SS and hold
-+9.6 ps at FF, and our flat check read the skew across the cluster as 80.9 ps
-at SS (run 022).
+Global routing had no overflow (12.7% of the resources, M2 18.8%, M7 0.4%,
+349,041 um of wire), and the detailed router's passes left 7,362, 800, 454, 1
+and 0 markers. The ECO's route left 1,993, 1,051, 1,023, 20, 4, 4 and 0
+markers, and the hold stage's 1,197, 674, 664, 21, 2, 2 and 0. The ECO added
+161 cells (6 slew buffers, 117 hold buffers for 115 endpoints) and routed 199
+nets again, 47 of them for pins at risk. The hold stage added 64 cells (61
+hold buffers for 90 endpoints, worst -6.3 ps at FF), swapped four buffers for
+BUFx6f, put one clock buffer in front of three result-row clock pins, and
+routed 111 nets again. Sign-off of ``final.*`` gave SIGNOFF PASS,
+with setup +13.4 ps at SS and hold +7.7 ps at FF. Our flat check read the
+skew across the cluster as 83.5 ps at SS, and its hold at FF failed by 5.9 ps
+on paths from the tiles' result registers into the result rows (Own checks,
+run 024).
 
-At 8 threads, synthesis to the detailed route took 51 minutes beside other
-runs (run 020), and the ECO 54 minutes, the hold stage 40 and finish with
-stream 4, alone on the machine (run 022). Both ECO stages of run 022
-routed the whole block again, and their times will change with ECO routing.
+At 8 threads, the route stage took 39 minutes, the ECO 40 and the hold stage
+about 40 (run 024). In run 022 both ECO stages routed the whole block again
+and took 54 and 40 minutes, and finish with stream took 4. Synthesis to the
+detailed route took 51 minutes beside other runs (run 020). The tile's ECO
+took 15 minutes with the same rule (run 024).
 
 Open items
 ----------
 
-- No recorded run before run 024 has routed the cluster's ECO or hold stage
-  by the rule of ECO routing. Their run times and markers with the rule are
-  those of run 024.
+- Flat hold at FF fails by 5.9 ps (TNS -10.4 ps) in our own check, on five
+  paths from a tile's result register into the top's result row, where the
+  flow and sign-off, which time the tiles by their views, pass (run 024).
 - The tiles are lined up with the top at SS only. Our flat check reads
-  59.6 ps across the cluster at FF (run 022).
-- The skew across the cluster (80.9 ps at SS, run 022) is the top's own span.
-  Its high end is a few registers on the ungated tree (the reset
-  synchronizer, the result rows' bus registers).
+  53.0 ps across the cluster at FF (run 024).
+- The skew across the cluster (83.5 ps at SS in our flat check, run 024) runs
+  from the earliest tile registers to a few top registers, bank 0's result
+  row bus registers and tile_clock_enable[7].
 - The ld_data broadcast runs from one register row at the west edge to all
   eight tiles, up to about 350 um through an inverter and six buffers
   (run 004). Registers for the east columns would shorten it, but they need

@@ -11,11 +11,11 @@ team needs to place, feed, clock and test the block. What is seen at the ports
 is specified in the interface specification, and the structure of the block in
 the specification.
 
-The figures come from the layout of run 022 and its sign-off unless a row names
-another run. That sign-off gave SIGNOFF OPEN, with every check passed and only
-the throughput goal open, so the cluster is not signed off. Run 022 ran the
-cluster's ECO and hold stages on the routed database of run 016, and the clean
-rebuild of both levels that will also write the hand-off views is run 024.
+The figures come from run 024 unless a row names another run. Run 024 built
+both levels from a clean checkout, and the sign-off command gave SIGNOFF PASS
+for ``ldpc_tile`` and for ``ldpc_cluster``. The hand-off views were written
+from its final databases. Our own simulations passed in that run, and of our
+own checks all but flat timing, which fails hold at FF (see Open items).
 Every figure that rests on the SRAM bank is an estimate (see The SRAM bank).
 
 Outline
@@ -26,7 +26,7 @@ Outline
    :widths: 20 80
 
    * - Item
-     - Value (run 022)
+     - Value (run 024)
    * - die
      - 408.186 x 244.620 um (99,850.5 um2), origin at (0, 0)
    * - core
@@ -62,7 +62,7 @@ Layers and blockages
      - supply straps at 5.4 um pitch in the tiles and the spine. The tiles'
        supply pins are their M6 straps.
    * - M7
-     - the top's signals, the only signal layer over the tiles (1,105 um of
+     - the top's signals, the only signal layer over the tiles (1,134 um of
        wire), and vertical VDD and VSS straps, 0.544 um wide, 5 um apart,
        10 um pitch for each rail
    * - M8
@@ -79,16 +79,19 @@ banks M1 to M4. Rows are cut 1 um around every macro, and the grid keeps
 
 For the chip, no signal may cross the block. M1 to M7 carry our signals and
 grid over the whole die, and M8 and M9 carry the mesh with 3.4 um between
-straps, which we keep for the supply. We expect the abstract LEF of ``make
-handoff`` to obstruct M1 to M9 over the die except at the pins. Its exact
-shapes are not settled yet.
+straps, which we keep for the supply. The abstract LEF of ``make handoff``
+obstructs each of M1 to M9 with one rectangle, the extent of that layer's
+shapes (x = 0 to 408.186 um, y = 0 to 243.563 um in run 024). A 1.057 um strip
+along the north edge is therefore left unobstructed on every layer, although
+the block has no shape there.
 
 Pins
 ====
 
 All 395 signal pins lie on the die edge. The port functions, directions and
-clock domains are given in the interface specification (Cluster ports). There
-is no supply pin, since the supply enters through the bumps.
+clock domains are given in the interface specification (Cluster ports). The
+layout has no supply pin, since the supply enters through the bumps. The
+abstract LEF names the M9 straps as VDD and VSS pins (Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +102,7 @@ is no supply pin, since the supply enters through the bumps.
      - Pins
      - Side
      - Layer
-     - Span (run 022)
+     - Span (run 024)
    * - channel input
      - in_valid, in_ready, in_data[191:0]
      - 194
@@ -143,7 +146,7 @@ on M6 and 0.032 x 0.128 um on M7.
 
    * - Pin
      - Layer
-     - Centre on the south edge (run 022)
+     - Centre on the south edge (run 024)
    * - fab_rst_n
      - M5
      - x = 207.276 um
@@ -223,8 +226,8 @@ most to the drop of the top at 1.25 times the power.
    * - Level
      - Share at the peak
      - Share at 1.25 x the peak
-     - Drop at 1.25 x, VDD (run 022)
-     - Drop at 1.25 x, VSS (run 022)
+     - Drop at 1.25 x, VDD (run 024)
+     - Drop at 1.25 x, VSS (run 024)
    * - tile (u_tile4)
      - 0.3%
      - 0.375%
@@ -233,13 +236,13 @@ most to the drop of the top at 1.25 times the power.
    * - top
      - 2.05%
      - 2.56%
-     - 9.18 mV (1.31%)
-     - 9.46 mV (1.35%)
+     - 9.33 mV (1.33%)
+     - 9.90 mV (1.41%)
    * - both levels
      - 2.35%
      - 2.94%
-     - 11.70 mV (1.67%)
-     - 11.61 mV (1.66%)
+     - 11.85 mV (1.69%)
+     - 12.05 mV (1.72%)
    * - limit
      - 2.4%
      - 3% (21 mV)
@@ -248,21 +251,21 @@ most to the drop of the top at 1.25 times the power.
    * - left under the limit
      - 0.05%
      - 0.06%
-     - 9.30 mV (1.33%)
-     - 9.39 mV (1.34%)
+     - 9.15 mV (1.31%)
+     - 8.95 mV (1.28%)
 
 The power behind these drops is taken at the typical corner from the peak
-workload's simulation of the routed netlist (run 022): the top 9.71 mW, the
+workload's simulation of the routed netlist (run 024): the top 9.72 mW, the
 tiles 7.32 to 7.60 mW each (60.06 mW together) and each bank at the
-specification's 5 mW, 79.77 mW in all and 99.72 mW at 1.25 times. The banks'
+specification's 5 mW, 79.78 mW in all and 99.72 mW at 1.25 times. The banks'
 share is an estimate. The sign-off IR check, on the top's grid at the
-sign-off power of 81.96 mW, gave 1.14% on VDD and 1.18% on VSS against the
-top's 2.05% (run 022).
+sign-off power of 81.96 mW, gave 1.16% on VDD and 1.18% on VSS against the
+top's 2.05% (run 024).
 
 The specification shares its 3% between the tile and the top only, and takes
 the bumps as ideal sources. It gives the chip no share of its own, so by the
 budgets only 0.06% of 0.7 V is left at 1.25 times the peak. By the measured
-drop, 1.33% on VDD and 1.34% on VSS are left. Any drop on the chip side of
+drop, 1.31% on VDD and 1.28% on VSS are left. Any drop on the chip side of
 the bumps adds to ours and must be agreed against the specification's 3%.
 
 Clocks
@@ -295,47 +298,53 @@ A register's insertion delay is its clock latency from the port, taken midway
 between its early and late arrival so that the OCV derates cancel, with the
 clock port driven as by a BUFx4_ASAP7_75t_R. The ranges over all dec_clk
 registers come from our skew check on the flat netlists (tiles included). The
-top's mean, the tile clock pins and fab_clk come from the final stage report
-(``build/ldpc_cluster/reports/final.txt``), which has no typical corner.
+top's mean, the tile clock pins, the bank clock pins and fab_clk come at SS and
+FF from the final stage report (``build/ldpc_cluster/reports/final.txt``). That
+report has no typical corner, so the TT figures of those rows come from one
+OpenSTA session that ran the same clock report
+(``flow/ldpc_cluster/clock_report.tcl``) on the final database and SPEF with the
+typical libraries and the tile's typical view. That session is not part of
+``make``. Its means (366.3 ps on dec_clk, 127.7 ps on fab_clk) are those that
+sign-off reports at TT.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 022)
+   * - Figure (run 024)
      - SS
      - TT
      - FF
    * - dec_clk, all 24,916 registers, flat
-     - 464.7 to 545.6 ps
-     - 342.1 to 408.1 ps
-     - 272.6 to 332.2 ps
+     - 464.9 to 548.3 ps
+     - 346.4 to 407.8 ps
+     - 275.5 to 328.5 ps
    * - dec_clk, tile registers, flat
-     - 466.7 to 533.5 ps
-     - 347.9 to 405.8 ps
-     - 280.0 to 332.2 ps
+     - 464.9 to 523.4 ps
+     - 346.4 to 397.2 ps
+     - 278.5 to 324.4 ps
    * - dec_clk, mean of the top's 3,946 registers
-     - 488.2 ps
-     - figure from make handoff (run 024)
-     - 286.8 ps
+     - 497.0 ps
+     - 366.3 ps
+     - 292.5 ps
    * - dec_clk, tile clock pins
-     - 254.7 to 266.3 ps
-     - figure from make handoff (run 024)
-     - 158.6 to 169.2 ps
+     - 252.8 to 256.3 ps
+     - 192.2 to 196.7 ps
+     - 157.1 to 161.5 ps
    * - dec_clk, bank clock pins
-     - 471.8 to 475.8 ps
-     - 347.6 to 351.5 ps
-     - 276.3 to 280.4 ps
+     - 477.0 to 477.8 ps
+     - 351.1 to 352.5 ps
+     - 279.8 to 280.6 ps
    * - fab_clk, 200 registers
-     - 158.4 to 188.1 ps, mean 173.5 ps
-     - figure from make handoff (run 024)
-     - 90.1 to 111.0 ps, mean 99.3 ps
-
-The three cells marked "figure from make handoff (run 024)" are placeholders.
-Run 022 wrote no typical-corner report of the top's mean, the tile clock pins
-or fab_clk, and the team fills them in from the views of run 024.
+     - 161.7 to 189.6 ps, mean 176.6 ps
+     - 116.6 to 139.1 ps, mean 127.7 ps
+     - 92.0 to 111.6 ps, mean 100.8 ps
 
 The bank clock pin arrivals are estimates too, because the load of the bank's
 clock pin comes from its one typical view.
+
+The Liberty views of ``make handoff`` give a different figure, the earliest and
+latest clock sink from an ideal edge at the port without derates, with the
+tiles' own insertion delay added (Hand-off views).
 
 Port budgets
 ------------
@@ -375,11 +384,12 @@ the sign-off limits hold them.
 These budgets assume the following outside the block:
 
 - Each delay counts from the mean clock arrival of the block's own registers
-  on that clock (488.2 ps for dec_clk and 173.5 ps for fab_clk at SS, 286.8
-  and 99.3 ps at FF, run 022). The chip's registers that face the cluster
-  must be clocked at that time, or the difference comes out of the budget.
-  Sign-off keeps every port register of the block within 50 ps of the mean
-  on dec_clk and 125 ps on fab_clk (30.4 and 14.6 ps at SS in run 022).
+  on that clock (497.0 ps for dec_clk and 176.6 ps for fab_clk at SS, 366.3
+  and 127.7 ps at TT, 292.5 and 100.8 ps at FF, run 024). The chip's
+  registers that face the cluster must be clocked at that time, or the
+  difference comes out of the budget. Sign-off keeps every port register of
+  the block within 50 ps of the mean on dec_clk and 125 ps on fab_clk (27.0
+  and 13.0 ps at SS in run 024).
 - The minimum delay outside is 0 on every port. An input may change from the
   mean arrival on, and the block holds an output until then.
 - Every input, the clocks included, is driven as by a BUFx4_ASAP7_75t_R, and
@@ -426,7 +436,7 @@ Scan
 The block has full scan with 19 chains at its pins. Chain k runs from
 scan_in[k] to scan_out[k], and each chain holds one clock domain, so there is
 no lockup latch. The lengths and inversions below come from the trace of the
-routed netlist in our scan shift simulation (run 022).
+routed netlist in our scan shift simulation (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +499,7 @@ Power
 
 Power is taken at the typical corner from the idle, quarter-load and peak
 workload runs of the bench on the routed netlist with its extracted
-parasitics (run 022). Standard-cell power leaves the banks out.
+parasitics (run 024). Standard-cell power leaves the banks out.
 
 .. list-table::
    :header-rows: 1
@@ -501,31 +511,31 @@ parasitics (run 022). Standard-cell power leaves the banks out.
      - Banks (estimate)
      - Total
    * - full (peak workload)
-     - 69.77 mW
+     - 69.78 mW
      - 60.06 mW
-     - 9.71 mW
+     - 9.72 mW
      - 5.65 mW
      - 75.42 mW
    * - quarter
-     - 22.94 mW (32.9%)
+     - 22.90 mW (32.8%)
      - 17.52 mW
-     - 5.42 mW
+     - 5.38 mW
      - 5.64 mW
-     - 28.58 mW
+     - 28.54 mW
    * - idle
-     - 3.95 mW (5.7%)
+     - 3.89 mW (5.6%)
      - 0.37 mW
-     - 3.58 mW
+     - 3.52 mW
      - 5.64 mW
-     - 9.59 mW
+     - 9.53 mW
 
 The percentages are of full load, against the specification's 40% and 15%.
 The banks' figures come from the fakeram7_64x256 Liberty, which charges the
 clock pin in every cycle, enabled or not, so they hardly change with load. The
 banks are enabled in 22.2% of the cycles at full load, 6.25% at quarter load
-and never in idle (run 022). For the IR budget the specification counts 5 mW
+and never in idle (run 024). For the IR budget the specification counts 5 mW
 for each bank instead. The sign-off power of the cluster is 81.96 mW (run
-022), with each tile at the 7.11 mW of its own workload and the banks'
+024), with each tile at the 7.11 mW of its own workload and the banks'
 share an estimate.
 
 The SRAM bank
@@ -542,14 +552,14 @@ Every figure that rests on the bank is an estimate:
 
 - Timing through the banks. The paths from the collectors into the banks and
   from the banks into the output stage, and the banks' clock pins, are timed
-  on the typical view with 10% derates each way at SS and FF. In run 022 the
-  flow's own worst hold at FF (+9.6 ps) is on such a path, into bank 1's write
-  data.
+  on the typical view with 10% derates each way at SS and FF. In run 024 the
+  worst setup slack of the sign-off (+13.4 ps at SS) is on such a path, from
+  the BIST into bank 0's write data.
 - The banks' power, from their Liberty in the power runs (about 2.8 mW a
   bank) and at the specification's 5 mW a bank in the IR budget.
-- DRC and LVS. Sign-off's drc and lvs of run 022 passed with the bank as an
+- DRC and LVS. Sign-off's drc and lvs of run 024 passed with the bank as an
   empty cell, taken as its LEF pins. The DRC deck ran on 205 of the die's
-  1,025 windows, and 140,296 markers in 18 rule classes that stock blocks
+  1,025 windows, and 139,951 markers in 18 rule classes that stock blocks
   break too were not judged. The kit has no LVS deck, so the metal and vias
   were traced to the cells' pins and no device was extracted. The tiles were
   traced to their pins, and each tile is checked inside by its own sign-off.
@@ -564,8 +574,14 @@ FF, the power and IR figures, and DRC and LVS on the merged layout.
 Hand-off views
 ==============
 
-``make handoff`` will write the views below. The target is being written, so
-the file names and the details of each view are provisional.
+``make handoff`` writes the views below into ``build/handoff`` from the final
+files of both levels, and runs no stage of the flow. ``make handoff-check``
+reads them back in fresh sessions: the netlist linked against the views, every
+port against the LEF's and each Liberty file's pins, both SPEF files fully
+annotated, both SDC files read without a warning, and the GDS's tile and bank
+cells. ``make handoff-check-fault`` shows a damaged LEF, SPEF and SDC each
+failing for its own reason. In run 024 the views were written from that run's
+final databases, and both targets passed.
 
 .. list-table::
    :header-rows: 1
@@ -573,28 +589,91 @@ the file names and the details of each view are provisional.
 
    * - View
      - Content
-     - File (provisional)
+     - File
    * - GDS
      - the routed cluster with the tiles' layout merged and an empty cell for
-       each bank
-     - ``ldpc_cluster.gds``
+       each bank, and the routed tile
+     - ``ldpc_cluster.gds``, ``ldpc_tile.gds``
    * - abstract
-     - outline, pins, obstructions and the supply straps, as LEF
+     - outline (408.186 x 244.62 um, CLASS BLOCK), the 395 signal pins, VDD
+       and VSS as pins on their 40 M9 straps each, obstructions on M1 to M9,
+       as LEF
      - ``ldpc_cluster.lef``
    * - timing
-     - Liberty at SS, TT and FF, with the clock insertion of each clock pin.
-       Arcs through the banks are estimates.
+     - Liberty of the functional mode at SS, TT and FF, with the clock tree
+       paths of dec_clk and fab_clk. Arcs through the banks are estimates.
      - ``ldpc_cluster_slow.lib``, ``ldpc_cluster_typical.lib``,
        ``ldpc_cluster_fast.lib``
    * - netlists
      - Verilog of the top and of the tile, without fill and taps
      - ``ldpc_cluster.v``, ``ldpc_tile.v``
    * - parasitics
-     - SPEF of the top and of the tile, extracted with the platform's rules
+     - one SPEF of the top and one of the tile, extracted with the platform's
+       rules, for every corner
      - ``ldpc_cluster.spef``, ``ldpc_tile.spef``
    * - constraints
-     - one SDC for each mode, functional and shift
+     - one SDC for each mode, functional and shift, with the mode fixed and
+       the clocks propagated
      - ``ldpc_cluster_func.sdc``, ``ldpc_cluster_shift.sdc``
+
+One SPEF serves every corner, because the kit has one set of RC rules. A
+reader that times with parasitics must read the SPEF after the SDC, or again
+after it, since OpenSTA times a later ``set_load`` wrongly until the SPEF is
+read again.
+
+The Liberty views hold the functional mode with scan_en low. scan_en and the
+unused ahb_htrans[0] have no arcs, and dec_rst_n has a setup arc only. The arcs
+start from an ideal input and leave out the SDC's driving cell, port delays,
+loads and derates, so the reader applies its own OCV. The bank's one typical
+view serves every corner.
+
+The clock tree paths run from an ideal edge at the port, without derates, to
+every register and macro clock pin, and at a tile's clock pin they add the
+tile's own insertion delay from its view. ``write_timing_model`` alone stops
+at the tile's pin, so ``flow/handoff/views.tcl`` measures the paths again in
+the same session and writes them over the model's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree path (run 024)
+     - SS
+     - TT
+     - FF
+   * - dec_clk, rise
+     - 449.4 to 551.7 ps
+     - 336.0 to 410.4 ps
+     - 268.0 to 330.9 ps
+   * - dec_clk, fall
+     - 478.6 to 597.2 ps
+     - 352.7 to 433.1 ps
+     - 276.9 to 344.5 ps
+   * - fab_clk, rise
+     - 134.3 to 167.5 ps
+     - 100.0 to 126.2 ps
+     - 80.7 to 103.0 ps
+   * - fab_clk, fall
+     - 146.8 to 196.5 ps
+     - 105.0 to 137.8 ps
+     - 82.1 to 106.7 ps
+
+In each SDC file the port budgets count from a named register, the one
+nearest the mean arrival of its clock at SS, TT and FF together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - dec_clk (run 024)
+     - fab_clk (run 024)
+   * - func
+     - ``g_bank[1].u_result_row.g_column[3].capture_data[56]$_DFF_P_/CLK``,
+       within 0.3 ps of the mean
+     - ``u_ahb_regs.seed[7]$_SDFF_PN0_/CLK``, within 0.2 ps
+   * - shift
+     - ``tile_clock_enable[5]$_SDFF_PP1_/CLK``, within 6.1 ps
+     - ``u_config_crossing.u_acknowledge_sync.stage1$_SDFF_PN0_/CLK``,
+       within 0.05 ps
 
 What the chip supplies
 ======================
@@ -614,11 +693,10 @@ What the chip supplies
 Open items
 ==========
 
-- The typical-corner figures marked as placeholders above.
-- The cluster is not signed off. Its whole sign-off with the restated limits
-  has not run.
-- The figures are those of run 022, whose ECO and hold stages were run on the
-  routed database of run 016. Run 024 rebuilds both levels from a clean
-  checkout, and its figures may differ.
-- None of the hand-off views exists yet, and none has been read by a chip
-  flow.
+- Our flat timing across the hierarchy fails hold at FF by 5.9 ps (TNS
+  -10.4 ps) on five paths from a tile's result register into the top's result
+  row (run 024). Sign-off, which times the tiles by their views, passes hold
+  at FF with +7.7 ps.
+- None of the hand-off views has been read by a chip flow. The Liberty arcs
+  have not been compared with flat timing of the netlists and their SPEF, and
+  no Liberty file of the shift mode is written.

@@ -233,16 +233,13 @@ together.
 Results
 =======
 
-The figures below come from ``make -k own-sims THREADS=3`` on the tile's
-routed netlist (runs 012, 016 and 020 give the same ``final.v``, SHA-256
-07524cec...) and the routed cluster of run 019 (``final.odb``, SHA-256
-2cf6d26b..., with its ``final.spef``). The scan, bench and SRAM rows read
-the same as on the clusters of runs 013 and 017. On the routed cluster of
-run 022 (``final.odb`` SHA-256 d5dc2047..., one delay buffer and 16 hold
-buffers more), ``make -k own-sims THREADS=4`` gave the same results and
-fault cases, with standard cells at 3.953, 22.941 and 69.772 mW (5.7% and
-32.9%), the SRAMs at an estimated 5.64, 5.64 and 5.65 mW, and 413 of
-1,054,886 pins unannotated.
+The figures below come from ``make -k own-sims`` at 8 threads in run 024,
+the clean rebuild, on the tile's routed netlist (``final.v`` SHA-256
+07524cec..., the same as in runs 012, 016 and 020) and the routed cluster of
+run 024 (``final.odb`` SHA-256 05d37dcd..., with its ``final.spef``). The
+scan, bench and SRAM rows read the same as on the clusters of runs 013, 017,
+019 and 022. On the cluster of run 022 the standard cells drew 3.953, 22.941
+and 69.772 mW (5.7% and 32.9%).
 
 .. list-table::
    :header-rows: 1
@@ -264,25 +261,27 @@ fault cases, with standard cells at 3.953, 22.941 and 69.772 mW (5.7% and
      - BENCH PASS in all four runs. Idle: no enable of either bank in 600
        cycles. Quarter: 48 enabled cycles of 768 in each bank (6.25%).
        Workload: 256 of 1,152 in each bank (22.2%). BIST: 31,584 accesses
-       of each bank. Runs of 1.8, 0.2, 0.2 and 0.3 s.
+       of each bank. Runs of 1.7, 0.1, 0.2 and 0.3 s (BIST, idle, quarter,
+       workload).
    * - SRAM fault case
      - Bank 0 enabled in every idle cycle, bank 1 in none. The target passes.
    * - replays
      - REPLAY PASS in all three runs: the outputs matched at all 600, 768
        and 1,152 dec_clk edges of the idle, quarter and workload windows
-       (6.0, 11.0 and 30.4 s in Icarus). scan_out differed at every
-       edge, since the tile's RTL ties its scan_out low (see Power ratios). In the conversion, no bit of
-       the idle dump was ever unknown; in the quarter dump 1,082 of the
-       top's 63,007 pin records had some unknown time, 0.05% of all pin
-       time, at most 43 ns of the 768 ns window.
+       (3.9, 7.4 and 32.5 s in Icarus). scan_out differed at every
+       edge, since the tile's RTL ties its scan_out low (see Power ratios).
+       In the conversion, no bit of the idle dump was ever unknown. Of the
+       top's 19,935 net bits, 456 in the quarter dump and 136 in the
+       workload dump had some unknown time. The conversion wrote 62,907 pin
+       records of 18,973 cells and 395 port bits.
    * - power ratios
-     - PASS. Standard cells draw 69.771 mW at full load, 22.938 mW at
-       quarter load (32.9%, at most 40%) and 3.950 mW idle (5.7%, at most
-       15%), SRAMs 5.65 mW (an estimate, see Not covered). 413 of
-       1,054,852 pins (0.04%) have no activity from a run, all of them
-       outputs of the clock tree's dummy loads (``clkload*/Y``), which drive
-       no net. The eight tiles draw 60.06, 17.52 and 0.37 mW of these, the
-       top 9.71, 5.42 and 3.58 mW.
+     - PASS. Standard cells draw 69.777 mW at full load, 22.901 mW at
+       quarter load (32.8%, at most 40%) and 3.891 mW idle (5.6%, at most
+       15%), SRAMs 5.65 mW (an estimate, see Not covered). 418 of
+       1,055,152 pins (0.04%) have no activity from a run, as many as the
+       top has clock tree dummy loads (``clkload*``), whose outputs drive no
+       net. The eight tiles draw 60.06, 17.52 and 0.37 mW of these, the
+       top 9.72, 5.38 and 3.52 mW.
    * - power fault case
      - The workload's activity at half its toggle counts, given as idle,
        fails the idle ratio (51.5%), and the quarter run cut to one tile
@@ -317,7 +316,7 @@ Not covered
 - Flops start random in Verilator and unknown in Icarus. A flop of the top
   that holds its power-up value through a window has a level in the one
   run and an unknown in the other; the quarter replay had some unknown
-  time on 1,082 of the top's pins (Results).
+  time on 456 of the top's net bits (Results).
 - The SRAMs take the bench's model, so BIST passes against that model and
   no other, since the kit has no layout or silicon data for the bank.
 - SRAM power is an estimate. It comes from the fakeram7_64x256 Liberty, a

@@ -17,7 +17,7 @@ The tile is hardened on its own and has its own sign-off bench, described in
 Tile testbench below. This bench decodes on all eight tiles where they stand,
 but it cannot see their busy ports.
 
-The figures of this bench come from the cluster's sign-off of run 022, on the
+The figures of this bench come from the cluster's sign-off of run 024, on the
 frozen RTL (commit 1ab7996), unless a row names another run or commit.
 
 Test data
@@ -100,9 +100,9 @@ Runs
 ====
 
 The runs are listed in ``design.json`` and named by their plusargs. Cycles
-and times are those of the bench check in the cluster's sign-off of run 022,
+and times are those of the bench check in the cluster's sign-off of run 024,
 the time being Verilator's wall-clock time of the simulation alone. All twelve
-together take about 2.9 s, and the bench check with the bench's build 338 s.
+together take about 3.1 s, and the bench check with the bench's build 330 s.
 The cycle counts are the same as at commit ed3e743. Sections are those of the
 specification and the interface specification, and review rows those of the
 design review log.
@@ -122,7 +122,7 @@ design review log.
        to converge, and both counts are exact after the burst.
      - Throughput; Frame schedule; Sizing; R4, R5
      - 1,438
-     - 0.10 s
+     - 0.15 s
    * - test=quarter
      - One frame offered every 16 cycles. Every frame is taken 16 cycles
        after the one before, and each SRAM is enabled in at most 10% of the
@@ -135,7 +135,7 @@ design review log.
        SRAM enable.
      - Output stage
      - 823
-     - 0.07 s
+     - 0.09 s
    * - test=random +seed=1, 2, 3
      - Random SNRs, in_valid gaps and withdrawn offers, out_ready random
        with long stalls. Seed 3 first holds out_ready at 0 until the reorder
@@ -143,7 +143,7 @@ design review log.
        of the 7 dB frames decode to the sent codeword.
      - Channel input; Decisions output; R1, C3
      - 1,331 to 2,575
-     - 0.06 to 0.10 s
+     - 0.08 to 0.10 s
    * - test=resets +seed=4, 5
      - dec_rst_n alone with out_ready low, fab_rst_n alone with a write during
        it and a write and read-back in the first cycle after it, fab_rst_n
@@ -155,7 +155,7 @@ design review log.
        start state, and no frame from before a dec_rst_n comes out.
      - Resets; Counts and status; R2, R3, R6
      - 17,761 and 16,982
-     - 0.57 and 0.39 s
+     - 0.58 and 0.56 s
    * - test=registers
      - Reset values, read and write of every field, read-only and write-only
        registers, ERROR responses with no effect, IDLE, BUSY and unselected
@@ -172,7 +172,7 @@ design review log.
        may flip) and T = +31 (every node flips).
      - Configuration; Frame schedule; Comparison levels; Noise; R6, R7
      - 4,747
-     - 0.26 s
+     - 0.23 s
    * - test=bist
      - Bank and address of frames 0 to 3, a run on good memories with frames
        waiting and starts written during it, a start refused with frames in
@@ -182,7 +182,7 @@ design review log.
        accesses each bank exactly 2,560 times, 1,280 of them writes.
      - BIST; Memory BIST; Resets
      - 43,230
-     - 0.99 s
+     - 0.92 s
    * - test=tiles
      - Noise restart (frame 8 repeats frame 0 on tile 0), six groups in which
        the tiles of one row finish together, and TILE_CLOCK written at random
@@ -190,12 +190,13 @@ design review log.
        cycles apart, which only waiting grants give.
      - Result rows; Noise; Clock and busy; C1, C2, C3
      - 1,732
-     - 0.09 s
+     - 0.12 s
 
 Figures
 =======
 
-All from the bench check of run 022, the same as at commit ed3e743.
+All from the bench check of run 024, the same as in run 022 and at commit
+ed3e743.
 
 .. list-table::
    :header-rows: 1
@@ -221,30 +222,30 @@ All from the bench check of run 022, the same as at commit ed3e743.
      - windows of the power runs
 
 The random runs decoded 43 of 43, 45 of 45 and 50 of 50 frames at 7 dB to the
-sent codeword (run 022).
+sent codeword (run 024).
 
 Netlists
 ========
 
 The sign-off also runs the twelve runs on the synthesized and the final
-netlists, each from three random start states and from all ones. In run 022
-all 24 items passed (503 s). Scan shift, the SRAM enables and BIST on the
+netlists, each from three random start states and from all ones. In run 024
+all 24 items passed (402 s). Scan shift, the SRAM enables and BIST on the
 final netlist, and the four-state check after reset, are our own simulations
 (Gate-level simulations of the netlists).
 
 Coverage and mutants
 ====================
 
-The figures below are those of the cluster's sign-off of run 022, with the
-default draw of mutants (coverage 267 s, mutants 1,234 s at 7 jobs). The
+The figures below are those of the cluster's sign-off of run 024, with the
+default draw of mutants (coverage 389 s, mutants 1,305 s at 8 jobs). The
 bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control
 logic. ``signoff`` redraws a mutant that a proof shows to change no output,
 and, without proof, one that changes only an SRAM's idle pins, unused reads,
-word order or scan mode. In run 022, 15 mutants were set aside by that rule
+word order or scan mode. In run 024, 15 mutants were set aside by that rule
 and redrawn, and 3 were proved to change no output (2 in the whole draw and 1
-in the control draw). Coverage and the two survivors are the same as at
-commit ed3e743, before the RTL freeze, where the first survivor was numbered
-12.
+in the control draw). Coverage and the two survivors are the same as in run
+022 and at commit ed3e743, before the RTL freeze, where the first survivor
+was numbered 12.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +291,8 @@ the tile has a bench of its own, which catches all four.
        RTL, and none at any tile without it (commit ed3e743). The design
        check refuses a bench that reaches inside the design (item
        bench/inside, seen to fail on that copy), so the check is not kept.
-       The idle power ratio has been measured since run 019 (5.7% in run
-       022), but never with this fault, so whether it would catch it is not
+       The idle power ratio has been measured since run 019 (5.6% in run
+       024), but never with this fault, so whether it would catch it is not
        known.
    * - ldpc_handshake (status crossing), source_settled stuck at 1
        (survivor 108)
@@ -484,8 +485,8 @@ Runs
 
 The runs are listed in ``designs/ldpc_tile.json`` and named by their
 plusargs. Cycles and times are those of the bench check in the tile's
-sign-off of run 016, the time being the simulator's wall-clock time. All nine
-together take about 0.45 s, and the check with the build of the bench 70 s.
+sign-off of run 024, the time being the simulator's wall-clock time. All nine
+together take about 0.49 s, and the check with the build of the bench 298 s.
 The cycle counts are the same as at commit 809f3e8.
 
 .. list-table::
@@ -503,7 +504,7 @@ The cycle counts are the same as at commit 809f3e8.
        of frames 2 to 35 must be 35 cycles apart on average, beside the
        exact check of each pulse.
      - 1,292
-     - 0.06 s
+     - 0.07 s
    * - test=random +tile=1 +seed=1, +tile=6 +seed=2
      - The random set's 48 frames of the tile. A gap of 1 to 6 cycles before
        one beat in five, grants after 0 to 8 cycles, and one grant in ten
@@ -511,7 +512,7 @@ The cycle counts are the same as at commit 809f3e8.
        Idle stretches between some frames. Then 20 frames with a grant after
        each fixed delay from 0 to 9 cycles.
      - 1,833 and 2,079
-     - 0.04 and 0.04 s
+     - 0.07 and 0.04 s
    * - test=config +tile=2 +seed=3, +tile=5 +seed=4
      - The configuration set's 45 frames of the tile, with one of its nine
        configurations, drawn at random, on cfg_* in every cycle that the
@@ -520,7 +521,7 @@ The cycle counts are the same as at commit 809f3e8.
        cycle. Then the three weak-error frames under T = -32 and under
        T = +31.
      - 2,472 and 2,115
-     - 0.06 and 0.04 s
+     - 0.07 and 0.10 s
    * - test=resets +tile=4 +seed=5, +tile=7 +seed=6
      - dec_rst_n for 4 cycles (longer after every third offset), so that the
        tile is in reset from each frame cycle 1 to 36 of a capped frame and
@@ -532,7 +533,7 @@ The cycle counts are the same as at commit 809f3e8.
        in the first cycle that the tile takes it, and no frame from before
        the reset comes out.
      - 3,012 and 2,507
-     - 0.07 and 0.05 s
+     - 0.07 and 0.07 s
    * - test=schedule +tile=0 +seed=7, +tile=3 +seed=8
      - The tiles set's 16 frames of the tile, each with a gap of 1 to 5
        cycles before one beat and a grant after 0 to 9 cycles, drained after
@@ -541,7 +542,7 @@ The cycle counts are the same as at commit 809f3e8.
        of every status from 0x0F to 0x1F, from any set and configuration of
        the tile, so that every early release is seen.
      - 2,001 and 1,382
-     - 0.05 and 0.06 s
+     - 0.08 and 0.08 s
 
 Every run also fails if a frame is lost or comes out twice, or if a run
 without resets drops a frame.
@@ -549,7 +550,7 @@ without resets drops a frame.
 Figures
 -------
 
-From the bench check of run 016, the same as at commit 809f3e8.
+From the bench check of run 024, the same as in run 016 and at commit 809f3e8.
 
 .. list-table::
    :header-rows: 1
@@ -570,18 +571,19 @@ From the bench check of run 016, the same as at commit 809f3e8.
      - length of the workload run, from which the tile's power is taken
 
 Over the nine runs, 436 frames were compared with the model and 124 were
-dropped by resets (run 016).
+dropped by resets (run 024, as in run 016).
 
 The nine runs also pass on the synthesized and the final netlists of the
 tile, each from three random start states and from all ones (18 of 18 items,
-210 s in the sign-off of run 016).
+342 s in the sign-off of run 024).
 
 Coverage and mutants
 --------------------
 
-From the tile's sign-off of run 016 (coverage 75 s, mutants 296 s), on the
-default draw, which is the same as when the cluster bench judged the tile
-(commit ed3e743). The figures are the same as at commit 809f3e8.
+From the tile's sign-off of run 024 (coverage 110 s, mutants 431 s at 8
+jobs), on the default draw, which is the same as when the cluster bench
+judged the tile (commit ed3e743). The figures are the same as in run 016
+and at commit 809f3e8.
 
 .. list-table::
    :header-rows: 1
@@ -602,10 +604,11 @@ stuck at 0 on an update. The lines and the branch not reached are the count-up
 of ``next_buffer`` in ``ldpc_tile_control``, which NUM_BUFFERS = 1 never
 uses.
 
-The four survivors of the cluster bench are caught. In run 016 ``signoff``
-recorded test=schedule +tile=3 +seed=8 as the catching run of each
-(test=random +tile=1 +seed=1 at commit 809f3e8), and all nine runs fail on
-the copies of three of them that we made by hand (see Bad inputs).
+The four survivors of the cluster bench are caught. In run 024 ``signoff``
+recorded test=workload as the catching run of each (in run 016 test=schedule
++tile=3 +seed=8, at commit 809f3e8 test=random +tile=1 +seed=1), and all
+nine runs fail on the copies of three of them that we made by hand (see Bad
+inputs).
 
 .. list-table::
    :header-rows: 1
