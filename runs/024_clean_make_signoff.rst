@@ -148,12 +148,13 @@ result register through its output buffer into the top's capture register
 +7.7 ps at worst. In this run the hold stage delayed the top's tree by one
 more buffer (``eco_hold_again_top_delay``), which moved the capture clocks
 later. The fix is a larger hold margin on paths out of the tiles in the hold
-stage, and a rerun from that stage, which did not fit in this session.
+stage, and a rerun from that stage, which has not been run.
 
 Not checked
 -----------
 
 The run was three passes of ``make signoff`` in one clone, each after a
 fix to the hold stage; a single pass from an empty build with the final
-scripts has not been run. The fault cases of our own checks were still
-running when the results were recorded, and are not part of this record.
+scripts has not been run. The fault cases of our own checks (11 minutes)
+each failed as they should. ``scripts/signoff.sh`` ended with ``signoff: 8
+passed, 1 failed`` (own-checks).
