@@ -14,7 +14,7 @@ HANDOFF_TILE := build/ldpc_tile
 HANDOFF_CLUSTER := build/ldpc_cluster
 HANDOFF_TILE_LIBS := $(foreach corner,slow typical fast,$(HANDOFF_TILE)/views/ldpc_tile_$(corner).lib)
 HANDOFF_BANK_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
-HANDOFF_SOURCES := constraints/ldpc_cluster.sdc flow/ldpc_cluster/settings.tcl flow/common/load.tcl
+HANDOFF_SOURCES := constraints/ldpc_cluster.sdc flow/ldpc_cluster/settings.tcl flow/common/load.tcl flow/common/hold_view.tcl
 
 # The final files of both levels are hashed into stamps here and never named
 # as prerequisites, because the flow's own rules would then build them again

@@ -142,7 +142,7 @@ TILE_VIEWS := $(foreach corner,slow fast typical,$(TILE_BUILD)/views/ldpc_tile_$
 tile-views: $(TILE_VIEWS) $(TILE_BUILD)/views/ldpc_tile.lef
 
 $(TILE_BUILD)/views/ldpc_tile_%.lib: $(call tile_stamps,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef \
-    flow/ldpc_tile/views.tcl constraints/ldpc_tile.sdc $(TILE_SETTINGS) flow/common/load.tcl flow/tile.mk)
+    flow/ldpc_tile/views.tcl flow/common/hold_view.tcl constraints/ldpc_tile.sdc $(TILE_SETTINGS) flow/common/load.tcl flow/tile.mk)
 	mkdir -p $(TILE_BUILD)/views
 	VIEW_CORNER=$* $(TILE_STAGE) -log $(TILE_BUILD)/views/$*.log flow/ldpc_tile/views.tcl
 

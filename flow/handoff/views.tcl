@@ -114,6 +114,13 @@ set target [open $library w]
 puts -nonewline $target $text
 close $target
 
+# The fast view serves hold at the chip: its clock-to-output arcs are moved to
+# the earliest arrival (see flow/common/hold_view.tcl).
+if {$corner eq "fast"} {
+  source flow/common/hold_view.tcl
+  puts "hold view: [earliest_clock_outputs $library] clock-to-output tables moved to the earliest arrival"
+}
+
 if {$corner ne "slow"} {
   exit
 }

@@ -238,6 +238,45 @@ dict for {net pins} $moves {
     incr regrouped
   }
 }
+
+# UNLOADED BUFFERS
+# A late gate that moves up its chain can leave the builder's leaf or delay
+# buffers behind it with nothing on their outputs (34 of them on run 024:
+# 28 leaf and 6 delay buffers), each still a load on the net above it. They
+# are removed here, up the chain until every buffer drives a load. The
+# builder's dummy loads have no output net and stay.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set buffer_masters [dict create]
+  while {1} {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $buffer_masters $master]} {
+        set cells [get_lib_cells -quiet */$master]
+        dict set buffer_masters $master [expr {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]}]
+      }
+      if {![dict get $buffer_masters $master]} continue
+      set net [[$inst getFirstOutput] getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        lappend unloaded $inst
+      }
+    }
+    if {![llength $unloaded]} break
+    foreach inst $unloaded {
+      set net [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
+set unloaded [remove_unloaded_buffers]
+puts "unloaded buffers removed: $unloaded"
+
 estimate_parasitics -placement
 set after [group_means $groups]
 puts [format "gate groups: %d gates, group means %.1f to %.1f ps at SS before, %.1f to %.1f after, %d delay buffers added, %d late gates moved up their chains behind %d clock buffers" \

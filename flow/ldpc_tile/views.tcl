@@ -37,6 +37,13 @@ if {[info exists ::env(VIEW_DATABASE)]} {
 write_timing_model -library_name ldpc_tile_$::env(VIEW_CORNER) -cell_name ldpc_tile \
   $views/ldpc_tile_$::env(VIEW_CORNER).lib
 
+# The fast view serves hold at the top: its clock-to-output arcs are moved to
+# the earliest arrival (see flow/common/hold_view.tcl).
+if {$::env(VIEW_CORNER) eq "fast"} {
+  source flow/common/hold_view.tcl
+  puts "hold view: [earliest_clock_outputs $views/ldpc_tile_fast.lib] clock-to-output tables moved to the earliest arrival"
+}
+
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ldpc_tile.lef
 }
