@@ -77,22 +77,26 @@ own-flat-session-%: own-force
 
 own-force:
 
-# Each session must give its three items (parasitics, setup, hold) and pass them.
+# Each session must give its four items (parasitics, edges, setup, hold) and pass them.
 own-flat-timing: $(OWN_SESSIONS)
 	@for session in func_slow func_fast shift_slow shift_fast; do \
 	  dir=$(OWN)/flat_timing/$$session; \
-	  test "$$(grep -cE '^(PASS|FAIL)  (parasitics|setup|hold) ' $$dir/session.log)" = 3 || { echo "FAIL  $$session: items missing"; exit 1; }; \
+	  test "$$(grep -cE '^(PASS|FAIL)  (parasitics|edges|setup|hold) ' $$dir/session.log)" = 4 || { echo "FAIL  $$session: items missing"; exit 1; }; \
 	done
 	@! grep -h '^FAIL' $(foreach session,func_slow func_fast shift_slow shift_fast,$(OWN)/flat_timing/$(session)/session.log)
 	@echo "own-flat-timing: setup and hold met in both modes at both corners"
 
-# A copy of the cluster whose tile u_tile3 has no parasitics must fail on them.
+# A copy of the cluster whose tile u_tile3 has no parasitics must fail on them,
+# and on the loads inside u_tile3 that the top's nets then reach no further
+# than its pins, and on no other tile.
 own-flat-timing-fault:
 	$(call own_flat_session,$(OWN)/flat_timing_fault,slow,func,$(OWN_TILE_NETLIST),$(call own_tile_spefs,u_tile3))
 	test "$$(cat $(OWN)/flat_timing_fault/status)" = 1
 	grep -E '^FAIL  parasitics func slow: [0-9]+ drivers with loads and no parasitics \((.*, )?u_tile3 [1-9][0-9]*[,)]' \
 	  $(OWN)/flat_timing_fault/session.log
 	! grep -E '^FAIL  parasitics .*u_tile[0-24-7] ' $(OWN)/flat_timing_fault/session.log
+	grep -E '^FAIL  edges func slow: [1-9][0-9]* loads .*[( ]u_tile3 [1-9][0-9]*[,)]' $(OWN)/flat_timing_fault/session.log
+	! grep -E '^FAIL  edges .*u_tile[0-24-7] ' $(OWN)/flat_timing_fault/session.log
 
 # SKEW
 # From the clock arrivals of the functional sessions at the three corners of

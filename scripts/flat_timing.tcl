@@ -65,6 +65,22 @@ read_spef $::env(FLAT_TOP_SPEF)
 set ::clock_tree_built 1
 read_sdc $constraints
 read_spef $::env(FLAT_TOP_SPEF)
+
+# EDGE NETS
+# OpenSTA takes a driver's parasitics from the driver's own net, so each net
+# that crosses a tile's edge would end there: a tile's output would drive
+# none of the top's wire, and a tile's input none of the tile's. Each such
+# net is joined into one network (see scripts/stitch_spef.py) and read last.
+set stitch [list python3 scripts/stitch_spef.py $::env(FLAT_TOP_SPEF) $out/stitched.spef]
+dict for {instance path} $::env(FLAT_TILE_SPEFS) {
+  lappend stitch $instance $path
+}
+if {[catch {exec {*}$stitch 2>@1} result]} {
+  puts "FAIL  parasitics $mode $corner: the nets across the tile edges could not be joined: $result"
+  exit 1
+}
+puts $result
+read_spef $out/stitched.spef
 puts "parasitics and constraints read in [expr {[clock seconds] - $started}] s"
 
 set report [open $out/timing.txt w]
@@ -80,9 +96,8 @@ proc item {ok name text} {
 # The report lists each driver that lacks parasitics, followed by those of its
 # loads that lack them. A driver listed alone has none at all, which fails
 # when its net has loads. A load listed under a driver is one that the
-# driver's network does not reach. The top's network of a port net stops at
-# the tile's edge, so every tile input appears there. Those are counted but
-# not judged.
+# driver's network does not reach; with the edge nets joined there should be
+# none, and any fails the edge item.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -91,12 +106,14 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   item 0 "parasitics $mode $corner" "report_parasitic_annotation gave no count"
 } else {
   set drivers [dict create]
+  set split_by_level [dict create]
   foreach line [split $annotation \n] {
     if {[regexp {^ (\S+)$} $line -> name]} {
       set driver $name
       dict set drivers $driver 0
     } elseif {[regexp {^  (\S+)$} $line -> name]} {
       dict incr drivers $driver
+      dict incr split_by_level [expr {[regexp {^(u_tile\d+)/} $name -> tile] ? $tile : "top"}]
     }
   }
   set bare {}
@@ -129,7 +146,10 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   }
   set levels [join [lmap {level count} $by_level {string cat "$level $count"}] {, }]
   item [expr {![llength $bare]}] "parasitics $mode $corner" \
-    "[llength $bare] drivers with loads and no parasitics[expr {[llength $bare] ? " ($levels)" : ""}]; [llength $unloaded] drivers without loads and $split_loads port loads across the tile edge not judged"
+    "[llength $bare] drivers with loads and no parasitics[expr {[llength $bare] ? " ($levels)" : ""}]; [llength $unloaded] drivers without loads not judged"
+  set split_levels [join [lmap {level count} $split_by_level {string cat "$level $count"}] {, }]
+  item [expr {!$split_loads}] "edges $mode $corner" \
+    "$split_loads loads that their driver's parasitics do not reach[expr {$split_loads ? " ($split_levels)" : ""}]"
 }
 
 # SLACK
