@@ -298,3 +298,14 @@ review or a failing test, named in its commit.
      - \-
      - \-
      - 025_release_1_0.rst
+   * - 026
+     - 834972b, fb41d9f (run 024's files)
+     - both
+     - probes of the flat hold miss: the fast view's clock-to-output was the latest arrival (4.8 to 8.5 ps late), and the flat check left every net across a tile's edge unjoined; with the edges joined flat hold at FF on run 024's files reads +7.7 ps; clock tree stage probe without unloaded buffers
+     - \-
+     - \-
+     - +7.7 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - 026_flat_hold_cause.rst
