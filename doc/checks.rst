@@ -58,9 +58,9 @@ Checks
      - Script
      - Fault case (``-fault`` target)
    * - ``own-flat-timing``
-     - ``scripts/flat_timing.tcl`` (sta)
-     - tile ``u_tile3`` without a SPEF must fail on parasitics, in
-       ``u_tile3`` and nowhere else
+     - ``scripts/flat_timing.tcl`` (sta), ``scripts/stitch_spef.py``
+     - tile ``u_tile3`` without a SPEF must fail on parasitics and on
+       edges, in ``u_tile3`` and no other tile
    * - ``own-skew``
      - ``scripts/check_skew.tcl``
      - a tile netlist whose first leaf clock buffer is a delay cell
@@ -88,16 +88,29 @@ Both netlists are read and ``ldpc_cluster`` is linked. Each tile copy gets
 the tile's SPEF with ``read_spef -path``, the top gets its own, and the
 cluster's constraints are read with the tree built. The top's SPEF is read
 again after the constraints, because a ``set_load`` read after a SPEF is
-timed wrongly until the SPEF is read again. There is one sta session for each
-mode (func, shift) and corner (SS, FF), with the kit's libraries as the flow
-loads them and the SRAM's typical view. A session judges three items:
+timed wrongly until the SPEF is read again.
+
+OpenSTA keeps a driver's parasitics on the highest net connected to the
+driver's own, which for a net that crosses a tile's edge is the top's net. The
+top's network of such a net ends at the tile's pin, so a tile's output would
+drive none of the top's wire and a tile's input none of the tile's (run 026:
+0.54 fF on ``res_data[36]``, whose top part alone holds 19.9 fF).
+``scripts/stitch_spef.py`` therefore writes one network for each such net,
+under the top's name, from both SPEF files, and the session reads it last
+(1,482 nets across 2,568 tile pins on run 024's files). The tile's port node
+and the top's node on the tile's pin are the same hierarchical pin, so the two
+parts meet there. The script stops on any line it does not understand.
+
+There is one sta session for each mode (func, shift) and corner (SS, FF), with
+the kit's libraries as the flow loads them and the SRAM's typical view. A
+session judges four items:
 
 - parasitics: no driver with loads may lack parasitics
+- edges: no load may lie outside its driver's network
 - setup and hold: WNS and TNS, failing on a negative slack
 
-OpenSTA's annotation report lists every tile input as a load that the top's
-network does not reach (about 2,600). Those loads, and the CTS dummy loads
-whose outputs drive nothing, are counted and not judged. Note that in the flat
+The CTS dummy loads, whose outputs drive nothing, are counted and not judged.
+Note that in the flat
 session the mean clock arrival that the constraints' port budgets count from
 is that of every register of the cluster, the tiles' included.
 
@@ -314,10 +327,6 @@ Open items
   548.3 ps, tile_clock_enable[7] at 545.0 ps), which no stage moves earlier,
   and its low end the earliest registers of u_tile4 and u_tile5
   (464.9 ps).
-- OpenSTA's annotation report lists every tile input as a load that the
-  top's network does not reach, so the tile-side wire of each input (from
-  the tile's pin to its first cell) is probably left out of its delay. We
-  have not measured how much.
 - The tile's drop is taken for the copy that draws most and its own feed
   points. The other seven copies are not analysed at the tile level.
 - The shift mode's clock arrivals are not used for skew.

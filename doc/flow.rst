@@ -455,6 +455,17 @@ free, so the views keep both the functional and the shift arcs. For CI,
 ``make ci-tile-views`` writes the same views from the placed tile, before any
 clock tree, with placement parasitics.
 
+``write_timing_model`` builds each clock-to-output arc from the latest arrival
+at the output, also in the fast view, which the cluster reads for hold. So
+``flow/common/hold_view.tcl`` moves each clock-to-output table of the fast view
+by the earliest minus the latest arrival at that output, measured in the same
+session without derates or port load, as the model is. It first checks that
+the table read at the port's own load equals the latest arrival within 1 ps,
+and stops otherwise. On run 024's tile the latest arrival was 4.8 to 8.5 ps
+after the earliest over the 75 outputs (run 026). The slow view keeps the
+latest arrival for setup. Setup at FF on a path from a tile then reads the
+earliest arrival, up to 8.5 ps optimistic, where its slack is over 150 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -966,7 +977,11 @@ has 1 sinks. Skipping...``).
    shared by at most eight such gates, grouped by place. The new buffer's
    delay, taken as 25 ps at SS, is counted when the net is chosen. In run
    009, 32 gates hung on the upstream net itself loaded it to 99 fF and
-   became the late end of the top's window (run 013).
+   became the late end of the top's window (run 013). A move can leave the
+   builder's leaf and delay buffers behind it with no load, each still a
+   load on the net above. Every buffer whose output net has no load is then
+   removed, up the chain (32 on run 024's placement, run 026). The builder's
+   dummy loads have no output net and stay.
 5. A leaf net of the register tree whose loads are all registers, and whose
    registers arrive on average more than 30 ps (the 20 ps allowance plus the
    tolerance) ahead of the top's mean, gets delay buffers ahead of its loads.
@@ -1238,9 +1253,6 @@ took 15 minutes with the same rule (run 024).
 Open items
 ----------
 
-- Flat hold at FF fails by 5.9 ps (TNS -10.4 ps) in our own check, on five
-  paths from a tile's result register into the top's result row, where the
-  flow and sign-off, which time the tiles by their views, pass (run 024).
 - The tiles are lined up with the top at SS only. Our flat check reads
   53.0 ps across the cluster at FF (run 024).
 - The skew across the cluster (83.5 ps at SS in our flat check, run 024) runs

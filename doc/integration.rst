@@ -625,7 +625,10 @@ The Liberty views hold the functional mode with scan_en low. scan_en and the
 unused ahb_htrans[0] have no arcs, and dec_rst_n has a setup arc only. The arcs
 start from an ideal input and leave out the SDC's driving cell, port delays,
 loads and derates, so the reader applies its own OCV. The bank's one typical
-view serves every corner.
+view serves every corner. ``write_timing_model`` builds each clock-to-output
+arc from the latest arrival; in the FF view, which serves hold, each such
+table is moved to the earliest arrival at its output
+(``flow/common/hold_view.tcl``). The SS and TT views keep the latest.
 
 The clock tree paths run from an ideal edge at the port, without derates, to
 every register and macro clock pin, and at a tile's clock pin they add the
