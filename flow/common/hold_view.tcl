@@ -45,16 +45,31 @@ proc lib_table_at {index values x} {
   return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
-proc output_arrival {port min_max rise_fall} {
-  set path_end [find_timing_paths -path_delay $min_max -${rise_fall}_to $port]
+# The earliest arrival from a path end, whose start must be a register, so
+# that an input's path through the block does not count.
+proc earliest_output_arrival {port rise_fall} {
+  set path_end [find_timing_paths -unconstrained -path_delay min -${rise_fall}_to $port]
   if {$path_end eq ""} {
     return {}
   }
   set start [get_property $path_end startpoint]
   if {[get_property $start is_port]} {
-    error "hold_view: [get_full_name $port] $rise_fall $min_max starts at port [get_full_name $start]"
+    error "hold_view: [get_full_name $port] $rise_fall min starts at port [get_full_name $start]"
   }
   return [get_property [lindex [get_property $path_end points] end] arrival]
+}
+
+# The latest arrival at the port's vertex, which the model's table must give
+# at the port's load. A port can have no setup check (scan_out in the
+# functional mode), so this does not go through a path end.
+proc latest_output_arrival {port rise_fall} {
+  set pin [sta::get_port_pin_error port [get_full_name $port]]
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex $rise_fall max]
+  if {$path eq "NULL" || $path eq ""} {
+    return {}
+  }
+  return [sta::time_sta_ui [$path arrival]]
 }
 
 proc earliest_clock_outputs {lib} {
@@ -94,8 +109,8 @@ proc earliest_clock_outputs {lib} {
       error "hold_view: pin $name has no capacitance"
     }
     foreach rise_fall {rise fall} {
-      set earliest [output_arrival $port min $rise_fall]
-      set latest [output_arrival $port max $rise_fall]
+      set earliest [earliest_output_arrival $port $rise_fall]
+      set latest [latest_output_arrival $port $rise_fall]
       if {$earliest eq {} || $latest eq {}} {
         error "hold_view: pin $name has a clock arc but no timed $rise_fall path"
       }
