@@ -83,6 +83,7 @@ proc earliest_clock_outputs {lib} {
   set file [open $lib r]
   set text [read $file]
   close $file
+  set original $text
 
   set changed 0
   set edited {}
@@ -140,20 +141,23 @@ proc earliest_clock_outputs {lib} {
     lappend edited $start $end $block
   }
 
-  # Replace the pin blocks from the end, so that earlier offsets hold.
-  foreach {start end block} [lreverse_triples $edited] {
+  # Replace the pin blocks from the last in the file to the first, so that
+  # the offsets of the blocks before each one still hold. A moved table can
+  # be longer or shorter than before.
+  set blocks {}
+  foreach {start end block} $edited {
+    lappend blocks [list $start $end $block]
+  }
+  foreach item [lsort -integer -decreasing -index 0 $blocks] {
+    lassign $item start end block
     set text [string replace $text $start [expr {$end - 1}] $block]
+  }
+  # Only numbers may differ from the view as written.
+  if {[regsub -all {[-+0-9.eE]+} $text {#}] ne [regsub -all {[-+0-9.eE]+} $original {#}]} {
+    error "hold_view: the rewritten $lib differs from the model in more than its numbers"
   }
   set file [open $lib w]
   puts -nonewline $file $text
   close $file
   return $changed
-}
-
-proc lreverse_triples {items} {
-  set result {}
-  for {set i [expr {[llength $items] - 3}]} {$i >= 0} {incr i -3} {
-    lappend result {*}[lrange $items $i [expr {$i + 2}]]
-  }
-  return $result
 }
