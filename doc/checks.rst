@@ -194,63 +194,58 @@ tile, is counted twice.
 Results
 =======
 
-``make own-checks`` ran in run 024 on the routed tile and cluster of that
+``make own-checks`` ran in run 027 on the routed tile and cluster of that
 run, with the peak workload's activity from the simulation of that cluster's
-netlist (418 of 1,055,152 pins unannotated, netlist simulations document,
+netlist (418 of 1,054,800 pins unannotated, netlist simulations document,
 Power ratios). Every check passed except flat timing, whose functional
-session at FF failed on hold. The tile's ``final.v`` is that of runs 012,
-016 and 020.
+session at SS failed on setup. The tile's ``final.v`` is that of runs 012,
+016, 020 and 024.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 54 20
 
    * - Item
-     - Run 024
+     - Run 027
      - Limit
    * - flat timing, func, SS
-     - setup +9.8 ps (inside the tile), hold +3.4 ps (u_tile5's res_data[5]
-       into its capture register in the result row)
+     - FAIL: setup -4.8 ps (TNS -4.8 ps) on one endpoint, in_valid into
+       u_input_stage.count[1], whose budget counts from the mean of all
+       registers (below); hold +31.8 ps
      - at least 0 ps
    * - flat timing, func, FF
-     - FAIL: setup +214.4 ps, hold -5.9 ps (TNS -10.4 ps) on five endpoints,
-       u_tile0's res_data[36], [43], [30] and [26] into the capture
-       registers of bank 0's result row, column 0, and u_tile5's
-       res_data[5] (-0.6 ps)
+     - setup +157.5 ps, hold +8.2 ps
      - at least 0 ps
    * - flat timing, shift, SS and FF
-     - setup +417.2 and +461.8 ps, hold +54.0 and +9.7 ps
+     - setup +416.5 and +461.3 ps, hold +58.7 and +11.9 ps
      - at least 0 ps
    * - flat timing, func, TT (printed, not judged)
-     - setup +159.8 ps, hold +0.2 ps (u_tile5's res_data[5], as at SS)
+     - setup +100.0 ps, hold +16.0 ps
      -
-   * - parasitics, every session
-     - no driver with loads lacks parasitics (2,336 drivers without loads
-       and 2,576 port loads across the tile edge not judged)
+   * - parasitics and edges, every session
+     - no driver with loads lacks parasitics (2,307 drivers without loads
+       not judged), and no load lies outside its driver's network
      - none
    * - skew in each tile, SS, TT and FF
-     - 55.0, 46.3 and 41.4 ps
+     - 53.3, 44.5 and 39.4 ps
      - 80 ps
    * - skew across the cluster, SS
-     - 83.5 ps over 24,916 registers (464.9 to 548.3 ps), from the earliest
-       tile register to the latest top register (tiles 464.9 to 523.4 ps,
-       top 466.8 to 548.3 ps)
+     - 89.4 ps over 24,916 registers (453.1 to 542.6 ps, both ends in the
+       top; tiles 474.3 to 533.2 ps)
      - 100 ps
    * - skew across the cluster, TT
-     - 61.4 ps (346.4 to 407.8 ps, with the top at 346.8 to 407.8 ps and
-       the tiles' registers at 346.4 to 397.2 ps)
+     - 69.2 ps (335.7 to 404.9 ps, the top's span)
      - 100 ps
    * - skew across the cluster, FF
-     - 53.0 ps (275.5 to 328.5 ps, the top's span, with the tiles' registers
-       at 278.5 to 324.4 ps)
+     - 62.2 ps (265.9 to 328.2 ps, the top's span)
      - 100 ps
    * - SRAM clock pins from the registers' mean (info, estimates, since the
        pins' load comes from the bank's typical view)
-     - -19.5 and -20.4 ps at SS, -20.3 and -21.6 ps at TT, -20.7 and
-       -21.5 ps at FF (banks 0 and 1)
+     - -37.5 and -38.5 ps at SS, -32.1 and -33.5 ps at TT, -29.0 and
+       -29.8 ps at FF (banks 0 and 1)
      -
    * - SLVT share
-     - 0 of 33,860 cells in each tile, 0 of 18,971 in the top, 0 of 289,851
+     - 0 of 33,860 cells in each tile, 0 of 18,795 in the top, 0 of 289,675
        in the cluster
      - 25%
    * - layout, tile
@@ -260,30 +255,31 @@ session at FF failed on hold. The tile's ``final.v`` is that of runs 012,
    * - layout, cluster
      - every target met: 395 pins on their sides, tiles R0 and MX, banks
        facing each other, no cell in a keep-out, channels of 9.99 um, 19
-       chains, signal wires up to M7. Utilization (info) 78.0% of the core
-       with the macros, standard cells on 12.9% of the core outside them.
+       chains, signal wires up to M7
      - specification, Floorplan
    * - static drop, VDD
-     - tile 2.52 mV + top 9.33 mV = 11.85 mV, 1.69% of 0.7 V
+     - tile 2.52 mV + top 8.77 mV = 11.29 mV, 1.61% of 0.7 V
      - 3%
    * - static drop, VSS
-     - tile 2.15 mV + top 9.90 mV = 12.05 mV, 1.72% of 0.7 V
+     - tile 2.15 mV + top 8.96 mV = 11.11 mV, 1.59% of 0.7 V
      - 3%
 
-The failing hold paths run from a tile's result register to the top's
-capture register of that tile's column. On the worst of them the launch clock
-passes the delay buffer that the hold stage put in front of the tiles' trunk
-(``eco_hold_tile_delay``), and the capture clock the one that its second
-alignment put in front of the top's tree (``eco_hold_again_top_delay``). The
-flow and sign-off time the tiles by their views and pass hold at FF (+9.5 and
-+7.7 ps). The flat session, which traces the clock through each tile's own
-tree, does not. The cause has not been studied further, and no stage has been
-changed for it.
+The failing setup path enters at in_valid with the constraints' 500 ps
+input delay, counted from the reference register that the constraints pick
+at the mean clock arrival of the registers they see. In the flat session they
+see every register of the cluster, so the reference is a tile register
+(``u_tile3``'s noise generator, 542.5 ps at SS). Where the tiles are
+hardened blocks, as in sign-off's session, the constraints' helper leaves
+their instances out of the mean; sign-off reads +23.4 ps at worst. The
+flow's stages pick theirs before any parasitics (flow document, Open items).
+Which registers the port budgets of a hierarchical block count from is not
+settled between this check and sign-off, and the check has been left as it
+is.
 
-The drop is taken at 99.72 mW, 1.25 times the workload's 79.78 mW (the top
-9.72 mW, the tiles 7.32 to 7.60 mW each, each bank at 5 mW). The tile copy
-that draws most is ``u_tile4``. The flat slacks of paths through the banks and
-the banks' share of the drop are estimates.
+The drop is taken at 99.31 mW, 1.25 times the workload's 79.44 mW (the top
+9.38 mW, the tiles 7.32 to 7.60 mW each, each bank at 5 mW). The tile copy
+that draws most is ``u_tile4`` (9.51 mW at 1.25 times). The flat slacks of
+paths through the banks and the banks' share of the drop are estimates.
 
 Fault cases
 -----------
@@ -319,14 +315,12 @@ on the clean inputs, while the session at FF failed on hold (Results).
 Open items
 ==========
 
-- Flat hold at FF fails by 5.9 ps in run 024, on five paths from a tile's
-  result register into the top's result row (Results). The same kind of
-  path has 3.4 ps at SS and 0.2 ps at TT.
-- Skew across the cluster passes with 16.5 ps to spare at SS (run 024). Its
-  high end is a few top registers (bank 0's result row bus registers up to
-  548.3 ps, tile_clock_enable[7] at 545.0 ps), which no stage moves earlier,
-  and its low end the earliest registers of u_tile4 and u_tile5
-  (464.9 ps).
+- Flat setup at SS fails by 4.8 ps in run 027, on one port path whose
+  budget the flat session counts from the mean of every register of the
+  cluster (Results). Where the tiles are hardened blocks, as in sign-off's
+  session, the constraints' helper leaves their instances out of the mean.
+- Skew across the cluster passes with 10.6 ps to spare at SS (run 027).
+  Both ends lie in the top (453.1 and 542.6 ps), which no stage moves.
 - The tile's drop is taken for the copy that draws most and its own feed
   points. The other seven copies are not analysed at the tile level.
 - The shift mode's clock arrivals are not used for skew.

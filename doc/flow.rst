@@ -1253,6 +1253,15 @@ took 15 minutes with the same rule (run 024).
 Open items
 ----------
 
+- Each stage of both levels reads the SDC as it loads its database, before
+  any parasitics, so the port budgets' reference register is the one nearest
+  the mean arrival without wires (``u_mbist.pending`` in the cluster). With
+  the routed parasitics of run 024's ECO it sat 15 ps after the mean at SS,
+  and with the global route's estimates of run 027 about 70 ps. The flow
+  therefore repairs the ports against a reference that can lie that far from
+  the mean, and reads input hold and output setup better by as much. Reading
+  the SDC after the parasitics in each stage would change every stage from
+  global route on and has not been done.
 - The tiles are lined up with the top at SS only. Our flat check reads
   53.0 ps across the cluster at FF (run 024).
 - The skew across the cluster (83.5 ps at SS in our flat check, run 024) runs

@@ -309,3 +309,25 @@ review or a failing test, named in its commit.
      - \-
      - \-
      - 026_flat_hold_cause.rst
+   * - 027
+     - 834972b, brought forward to 32aaaeb before the tile's views
+     - both
+     - one pass of make signoff from a clean checkout: both levels to GDS, tile and cluster SIGNOFF PASS; own simulations passed; own checks passed but flat setup at SS (-4.8 ps on in_valid into u_input_stage.count[1], against the mean of all registers); flat hold at FF +8.2 ps
+     - +23.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 76,505 with macros
+     - 027_clean_make_signoff.rst
+   * - 028
+     - run 027's files
+     - both
+     - sign-off with --release on run 027's files: SIGNOFF PASS at both levels
+     - +23.4
+     - 0
+     - +8.2
+     - \-
+     - \-
+     - \-
+     - 028_release_1_0.rst

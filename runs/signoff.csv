@@ -8,19 +8,19 @@ ldpc_cluster,bench_sram_enable_pct_quarter,6.25
 ldpc_cluster,bench_values_per_cycle,56.89
 ldpc_cluster,bench_workload_from_ns,103.5
 ldpc_cluster,bench_workload_to_ns,1255.5
-ldpc_cluster,cell_area_um2,3008.38
+ldpc_cluster,cell_area_um2,2989.26
 ldpc_cluster,core_area_um2,98130.8
 ldpc_cluster,die_area_um2,99850.5
 ldpc_cluster,excepted_endpoints,567
 ldpc_cluster,exceptions,9
-ldpc_cluster,hold_slack_ns,0.0077
+ldpc_cluster,hold_slack_ns,0.008231
 ldpc_cluster,max_delays_ns,1.5
 ldpc_cluster,period_ns,1
-ldpc_cluster,power_mw,81.9596
-ldpc_cluster,setup_slack_ns,0.013361
+ldpc_cluster,power_mw,81.6308
+ldpc_cluster,setup_slack_ns,0.023394
 ldpc_cluster,synth_cells,13107
 ldpc_cluster,timed_endpoints,22125
-ldpc_cluster,wire_length_um,316447
+ldpc_cluster,wire_length_um,315828
 ldpc_tile,bench_cycles,1292
 ldpc_tile,bench_cycles_per_frame,35
 ldpc_tile,cell_area_um2,4433.87
