@@ -284,32 +284,35 @@ paths through the banks and the banks' share of the drop are estimates.
 Fault cases
 -----------
 
-The lines are from ``make own-checks-fault`` in run 024, which passed. Each
-fault case fails a check that passed on the clean inputs of that run. The
-flat timing fault case runs the functional session at SS only, which passed
-on the clean inputs, while the session at FF failed on hold (Results).
+The lines are from ``make own-checks-fault`` in run 027, which passed (14
+minutes). Each fault case fails a check that passed on the clean inputs of
+that run. The flat timing fault case runs the functional session at SS
+only, whose setup failed on the clean inputs too (Results); the case is
+judged on its parasitics and edges items, which passed there.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Seen (run 024)
+     - Seen (run 027)
    * - ``own-flat-timing-fault``
      - ``FAIL parasitics func slow: 33549 drivers with loads and no
-       parasitics (u_tile3 33549)``, and in no other tile
+       parasitics (u_tile3 33549)`` and ``FAIL edges func slow: 322 loads
+       that their driver's parasitics do not reach (u_tile3 247, top 75)``,
+       and in no other tile
    * - ``own-skew-fault``
-     - ``FAIL tile skew u_tile0 slow: 187.2 ps`` and the same in the other
+     - ``FAIL tile skew u_tile0 slow: 187.3 ps`` and the same in the other
        seven copies, and with two corners missing ``FAIL inputs: no arrivals
        for the corner(s) typical, fast; read: slow``
    * - ``own-slvt-fault``
-     - each tile 100%, the cluster 93.45%, the top 0% and passing
+     - each tile 100%, the cluster 93.51%
    * - ``own-layout-fault``
      - ``FAIL tile channels: widest channel between tiles of a row
        29.99 um``, with the keep-outs failing too (25,974 standard cells
        within 1 um of a macro), and ``FAIL routed layers: ... above it on M7
        (net busy)`` alone
    * - ``own-ir-fault``
-     - both rails fail at ten times the power, 15.90% on VDD and 15.50% on
+     - both rails fail at ten times the power, 15.81% on VDD and 14.16% on
        VSS
 
 Open items

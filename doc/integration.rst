@@ -639,26 +639,26 @@ the same session and writes them over the model's values.
 .. list-table::
    :header-rows: 1
 
-   * - Clock tree path (run 024)
+   * - Clock tree path (run 027)
      - SS
      - TT
      - FF
    * - dec_clk, rise
-     - 449.4 to 551.7 ps
-     - 336.0 to 410.4 ps
-     - 268.0 to 330.9 ps
+     - 435.5 to 545.4 ps
+     - 325.9 to 407.4 ps
+     - 259.7 to 330.6 ps
    * - dec_clk, fall
-     - 478.6 to 597.2 ps
-     - 352.7 to 433.1 ps
-     - 276.9 to 344.5 ps
+     - 462.0 to 588.2 ps
+     - 343.2 to 430.3 ps
+     - 269.0 to 345.2 ps
    * - fab_clk, rise
-     - 134.3 to 167.5 ps
-     - 100.0 to 126.2 ps
-     - 80.7 to 103.0 ps
+     - 134.3 to 167.7 ps
+     - 100.0 to 126.4 ps
+     - 80.8 to 103.2 ps
    * - fab_clk, fall
-     - 146.8 to 196.5 ps
-     - 105.0 to 137.8 ps
-     - 82.1 to 106.7 ps
+     - 146.8 to 196.6 ps
+     - 105.0 to 137.9 ps
+     - 82.2 to 106.8 ps
 
 In each SDC file the port budgets count from a named register, the one
 nearest the mean arrival of its clock at SS, TT and FF together:
@@ -667,16 +667,16 @@ nearest the mean arrival of its clock at SS, TT and FF together:
    :header-rows: 1
 
    * - Mode
-     - dec_clk (run 024)
-     - fab_clk (run 024)
+     - dec_clk (run 027)
+     - fab_clk (run 027)
    * - func
-     - ``g_bank[1].u_result_row.g_column[3].capture_data[56]$_DFF_P_/CLK``,
-       within 0.3 ps of the mean
+     - ``g_bank[1].u_collector.g_quarter[1].quarter_data[59]$_DFF_P_/CLK``,
+       within 0.6 ps of the mean
      - ``u_ahb_regs.seed[7]$_SDFF_PN0_/CLK``, within 0.2 ps
    * - shift
-     - ``tile_clock_enable[5]$_SDFF_PP1_/CLK``, within 6.1 ps
-     - ``u_config_crossing.u_acknowledge_sync.stage1$_SDFF_PN0_/CLK``,
-       within 0.05 ps
+     - ``tile_clock_enable[5]$_SDFF_PP1_/CLK``, within 6.7 ps
+     - ``u_status_crossing.dest_fresh$_SDFFE_PN0P_/CLK``, within 0.0 ps at
+       SS
 
 What the chip supplies
 ======================
@@ -696,10 +696,12 @@ What the chip supplies
 Open items
 ==========
 
-- Our flat timing across the hierarchy fails hold at FF by 5.9 ps (TNS
-  -10.4 ps) on five paths from a tile's result register into the top's result
-  row (run 024). Sign-off, which times the tiles by their views, passes hold
-  at FF with +7.7 ps.
+- Our flat timing across the hierarchy fails setup at SS by 4.8 ps on one
+  input port path, in_valid into u_input_stage.count[1] (run 027). The flat
+  session counts the port budgets from the mean of every register, the
+  tiles' included; with the tiles as hardened blocks, as in sign-off's
+  session, the constraints' helper leaves them out, and sign-off passes
+  setup at SS with +23.4 ps. Flat hold at FF and sign-off agree (+8.2 ps).
 - None of the hand-off views has been read by a chip flow. The Liberty arcs
   have not been compared with flat timing of the netlists and their SPEF, and
   no Liberty file of the shift mode is written.

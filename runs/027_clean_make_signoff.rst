@@ -138,7 +138,11 @@ flat hold +31.8 ps at SS and +8.2 ps at FF (sign-off's figure), flat setup
 hold; no load outside its driver's network in any session; skew in each tile
 53.3, 44.5 and 39.4 ps and across the cluster 89.4, 69.2 and 62.2 ps at SS,
 TT and FF; SLVT 0%; every layout target; static drop 1.61% on VDD and 1.59%
-on VSS at 99.31 mW. ``make own-checks-fault`` ran after them (below).
+on VSS at 99.31 mW. ``make own-checks-fault`` (14 minutes) then passed:
+every fault case failed its check, the flat timing case on 33,549 drivers
+and 322 loads in ``u_tile3`` (and the 75 top loads of its outputs) and in no
+other tile. ``scripts/signoff.sh`` ended with ``signoff: 8 passed, 1
+failed`` (own-checks).
 
 Hand-off
 --------

@@ -58,9 +58,8 @@ the port budgets from the mean clock arrival of all 24,916 registers, the
 tiles' included (its reference register, in u_tile3, at 542.5 ps), while
 with the tiles as hardened blocks, as in sign-off's session, the
 constraints' helper leaves them out of the mean; sign-off reads +23.4 ps at
-worst. RTL is frozen at commit
-1ab7996: later RTL changes need a reason from a report, a review or a
-failing test.
+worst. RTL is frozen at commit 1ab7996: later RTL changes need a reason from
+a report, a review or a failing test.
 
 Closed:
 
@@ -88,6 +87,11 @@ Closed:
 
 Open, and known weaknesses:
 
+- Flat setup at SS: -4.8 ps on in_valid into u_input_stage.count[1]
+  (own check, run 027), against the mean of every register of the cluster
+  (above). The flow repaired this path against its own reference register
+  (below). Which registers the port budgets of a hierarchical block
+  count from is not settled between our check and sign-off.
 - The SRAM bank (fakeram7_64x256) has no layout and only a typical timing
   view in the kit. The GDS holds an empty cell for it, so the cluster's DRC
   and LVS, its timing through the banks and the banks' power are estimates
@@ -100,12 +104,6 @@ Open, and known weaknesses:
 - The clone of run 027 was brought forward twice during the tile's detailed
   route, to commits that changed only checks, documents and the fast view's
   script before it first ran (`runs/027_clean_make_signoff.rst`).
-- Flat setup at SS: -4.8 ps on in_valid into u_input_stage.count[1]
-  (own check, run 027), against the mean of every register of the cluster
-  (above). The flow repaired this path against its own reference register
-  (next item). Which mean the port budgets of
-  a hierarchical block count from is not settled between our check and
-  sign-off.
 - The tile's skew is 53.3 ps at SS against our aim of about 40 ps.
 - The fast views give the earliest clock-to-output for setup at FF too,
   up to 8.5 ps optimistic there, where setup has over 150 ps of slack.
