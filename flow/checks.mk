@@ -16,6 +16,7 @@ OWN_TILE_SPEF ?= build/ldpc_tile/final.spef
 OWN_CLUSTER_DATABASE ?= build/ldpc_cluster/final.odb
 OWN_CLUSTER_NETLIST ?= build/ldpc_cluster/final.v
 OWN_CLUSTER_SPEF ?= build/ldpc_cluster/final.spef
+OWN_TILE_VIEWS ?= build/ldpc_tile/views
 OWN_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 OWN_CONSTRAINTS := constraints/ldpc_cluster.sdc constraints/ldpc_tile.sdc
 # The peak workload's simulation of the final netlist. OWN_ACTIVITY=standin
@@ -26,7 +27,7 @@ OWN_ACTIVITY_SCOPE ?= ldpc_cluster_tb/dut
 OWN_IR_SCALE := 1.25
 
 .PHONY: own-checks own-flat-timing own-skew own-slvt own-layout own-ir own-placed-inputs \
-  own-checks-fault own-flat-timing-fault own-skew-fault own-slvt-fault own-layout-fault own-ir-fault
+  own-checks-fault own-flat-timing-fault own-flat-references-fault own-skew-fault own-slvt-fault own-layout-fault own-ir-fault
 
 # Every check runs, whatever the others give, and the target fails if any did.
 # Flat timing and skew share one make run, so that the sessions run once.
@@ -60,11 +61,18 @@ own-placed-inputs:
 # The tiles named in the argument are left without parasitics.
 own_tile_spefs = $(foreach tile,$(OWN_TILES),$(if $(filter $(tile),$(1)),,$(tile) $(OWN_TILE_SPEF)))
 
+# Before it, a session with the tiles as their timing views names the
+# registers that the port budgets count from (scripts/reference_pins.tcl);
+# the flat session reads the constraints with those registers.
 define own_flat_session
 	mkdir -p $(1)
-	rm -f $(1)/timing.txt $(1)/arrivals.txt $(1)/status
+	rm -f $(1)/timing.txt $(1)/arrivals.txt $(1)/status $(1)/references.txt
+	REFERENCE_CORNER=$(2) SIGNOFF_MODE=$(3) REFERENCE_NETLIST=$(OWN_CLUSTER_NETLIST) REFERENCE_SPEF=$(OWN_CLUSTER_SPEF) \
+	  REFERENCE_TILE_LIB=$(OWN_TILE_VIEWS)/ldpc_tile_$(2).lib REFERENCE_OUT=$(1)/references.txt \
+	  $(OWN_STA) scripts/reference_pins.tcl > $(1)/references.log 2>&1 || { cat $(1)/references.log; false; }
+	grep '^reference ' $(1)/references.log
 	FLAT_CORNER=$(2) SIGNOFF_MODE=$(3) FLAT_TOP_NETLIST=$(OWN_CLUSTER_NETLIST) FLAT_TOP_SPEF=$(OWN_CLUSTER_SPEF) \
-	  FLAT_TILE_NETLIST=$(4) FLAT_TILE_SPEFS="$(5)" FLAT_OUT=$(1) \
+	  FLAT_TILE_NETLIST=$(4) FLAT_TILE_SPEFS="$(5)" FLAT_REFERENCES=$(1)/references.txt FLAT_OUT=$(1) \
 	  $(OWN_STA) scripts/flat_timing.tcl > $(1)/session.log 2>&1; echo $$? > $(1)/status
 	grep -E '^(PASS|FAIL)  ' $(1)/session.log
 	test -s $(1)/arrivals.txt
@@ -97,6 +105,28 @@ own-flat-timing-fault:
 	! grep -E '^FAIL  parasitics .*u_tile[0-24-7] ' $(OWN)/flat_timing_fault/session.log
 	grep -E '^FAIL  edges func slow: [1-9][0-9]* loads .*[( ]u_tile3 [1-9][0-9]*[,)]' $(OWN)/flat_timing_fault/session.log
 	! grep -E '^FAIL  edges .*u_tile[0-24-7] ' $(OWN)/flat_timing_fault/session.log
+	$(OWN_MAKE) own-flat-references-fault
+
+# The register picks: a session without the tile's view must fail, and a flat
+# session given a register that the netlist does not hold must stop before
+# timing anything.
+own-flat-references-fault:
+	mkdir -p $(OWN)/references_fault
+	if REFERENCE_CORNER=slow SIGNOFF_MODE=func REFERENCE_NETLIST=$(OWN_CLUSTER_NETLIST) REFERENCE_SPEF=$(OWN_CLUSTER_SPEF) \
+	  REFERENCE_TILE_LIB=$(OWN)/references_fault/missing.lib REFERENCE_OUT=$(OWN)/references_fault/references.txt \
+	  $(OWN_STA) scripts/reference_pins.tcl > $(OWN)/references_fault/references.log 2>&1; then \
+	  echo "own-flat-references-fault: the register pick passed without the tile's view"; exit 1; fi
+	grep '^FAIL  references: missing .*missing.lib' $(OWN)/references_fault/references.log
+	test ! -e $(OWN)/references_fault/references.txt
+	printf 'dec_clk u_input_stage/no_such_register/CLK\nfab_clk u_input_stage/no_such_register/CLK\n' > $(OWN)/references_fault/references.txt
+	if FLAT_CORNER=slow SIGNOFF_MODE=func FLAT_TOP_NETLIST=$(OWN_CLUSTER_NETLIST) FLAT_TOP_SPEF=$(OWN_CLUSTER_SPEF) \
+	  FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) FLAT_TILE_SPEFS="$(call own_tile_spefs)" \
+	  FLAT_REFERENCES=$(OWN)/references_fault/references.txt FLAT_OUT=$(OWN)/references_fault \
+	  $(OWN_STA) scripts/flat_timing.tcl > $(OWN)/references_fault/session.log 2>&1; then \
+	  echo "own-flat-references-fault: the flat session passed with a register that does not exist"; exit 1; fi
+	grep "^FAIL  references: dec_clk's register pin u_input_stage/no_such_register/CLK is not in the flat netlist" \
+	  $(OWN)/references_fault/session.log
+	! grep -E '^(PASS|FAIL)  (setup|hold) ' $(OWN)/references_fault/session.log
 
 # SKEW
 # From the clock arrivals of the functional sessions at the three corners of

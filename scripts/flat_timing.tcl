@@ -1,6 +1,8 @@
-# Usage: FLAT_CORNER=slow|fast SIGNOFF_MODE=func|shift FLAT_TOP_NETLIST=V FLAT_TOP_SPEF=SPEF FLAT_TILE_NETLIST=V
-#   FLAT_TILE_SPEFS="u_tile0 SPEF ..." FLAT_OUT=DIR sta -no_init -no_splash -exit scripts/flat_timing.tcl
-foreach name {FLAT_CORNER SIGNOFF_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEFS FLAT_OUT} {
+# Usage: FLAT_CORNER=slow|fast|typical SIGNOFF_MODE=func|shift FLAT_TOP_NETLIST=V FLAT_TOP_SPEF=SPEF FLAT_TILE_NETLIST=V
+#   FLAT_TILE_SPEFS="u_tile0 SPEF ..." FLAT_REFERENCES=FILE FLAT_OUT=DIR sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# FLAT_REFERENCES holds a line "clock register-pin" for each clock whose port
+# budgets count from a register (scripts/reference_pins.tcl writes it).
+foreach name {FLAT_CORNER SIGNOFF_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEFS FLAT_REFERENCES FLAT_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL  inputs: $name is not set"
     exit 1
@@ -11,7 +13,7 @@ set mode $::env(SIGNOFF_MODE)
 set out $::env(FLAT_OUT)
 file mkdir $out
 set missing {}
-foreach path [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_NETLIST)] {
+foreach path [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_NETLIST) $::env(FLAT_REFERENCES)] {
   if {![file exists $path]} { lappend missing $path }
 }
 dict for {instance path} $::env(FLAT_TILE_SPEFS) {
@@ -62,8 +64,72 @@ foreach tile $tiles {
   }
 }
 read_spef $::env(FLAT_TOP_SPEF)
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival at the registers of the
+# level that is signed off. Where the tiles are hardened blocks, the
+# constraints' pick sees the cluster's own registers only; here it would see
+# every register inside the tiles too, and move each budget by the tiles'
+# later clock (run 027: a reference inside u_tile3 at 542.5 ps). So each call
+# of at_mean_arrival is replaced by the register that the hardened session
+# names at this corner and mode, and the copy is read instead.
+set source [open $constraints r]
+set text [read $source]
+close $source
+set references [dict create]
+set file [open $::env(FLAT_REFERENCES) r]
+foreach line [split [string trim [read $file]] \n] {
+  if {![regexp {^(\S+) (\S+)$} $line -> clock name]} {
+    puts "FAIL  references: unparsed line in $::env(FLAT_REFERENCES): $line"
+    exit 1
+  }
+  dict set references $clock $name
+}
+close $file
+foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
+  if {![dict exists $references $clock]} {
+    puts "FAIL  references: no register given for $clock"
+    exit 1
+  }
+}
+dict for {clock name} $references {
+  set found [get_pins -quiet $name]
+  if {[llength $found] != 1 || [get_full_name $found] ne $name} {
+    puts "FAIL  references: $clock's register pin $name is not in the flat netlist"
+    exit 1
+  }
+  set call "\[at_mean_arrival $clock\]"
+  if {[string first $call $text] < 0} {
+    puts "FAIL  references: $constraints does not pick a register for $clock"
+    exit 1
+  }
+  set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$name}\]\]"] $text]
+  puts "reference $mode $corner: $clock counts from $name"
+}
+if {[string first at_mean_arrival $text] >= 0} {
+  puts "FAIL  references: the copy still picks a register"
+  exit 1
+}
+# The pick also propagated the clocks, once the tree is built; the copy does
+# that where the constraints load the sign-off procedures.
+set count [regsub -line {^source /opt/signoff/sdc\.tcl$} $text \
+  "&\n# The clock trees are built.\nset_propagated_clock \[all_clocks\]" text]
+if {$count != 1} {
+  puts "FAIL  references: $constraints does not load the sign-off procedures once"
+  exit 1
+}
+set copy [open $out/constraints.sdc w]
+puts $copy "# Written by scripts/flat_timing.tcl from $constraints, each register pick replaced."
+puts -nonewline $copy $text
+close $copy
 set ::clock_tree_built 1
-read_sdc $constraints
+read_sdc $out/constraints.sdc
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} {
+    puts "FAIL  references: clock [get_name $clock] is not propagated"
+    exit 1
+  }
+}
 read_spef $::env(FLAT_TOP_SPEF)
 
 # EDGE NETS
