@@ -257,13 +257,22 @@ proc latency {pin} {
 }
 set arrivals [open $out/arrivals.txt w]
 puts $arrivals "# corner $corner, mode $mode: pin, kind, latency in ps"
-foreach pin [all_registers -clock dec_clk -clock_pins] {
-  puts $arrivals "[get_full_name $pin] register [latency $pin]"
-}
+# all_registers counts the SRAMs' clock pins too, so they are written once,
+# as SRAM pins.
+set srams [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name == fakeram7_64x256" *] {
   foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"] {
-    puts $arrivals "[get_full_name $pin] sram [latency $pin]"
+    dict set srams [get_full_name $pin] $pin
   }
+}
+foreach pin [all_registers -clock dec_clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {![dict exists $srams $name]} {
+    puts $arrivals "$name register [latency $pin]"
+  }
+}
+dict for {name pin} $srams {
+  puts $arrivals "$name sram [latency $pin]"
 }
 close $arrivals
 
