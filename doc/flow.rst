@@ -551,6 +551,10 @@ Open items
   80 ps.
 - The abstract LEF lists the implant layers (LVTN, LVTP) among its
   obstructions, as ``write_abstract_lef -bloat_occupied_layers`` writes them.
+  That command obstructs each layer only as far as the block's shapes reach,
+  which left a 1.057 um strip along the cluster's north edge open, so
+  ``make handoff`` widens each layer's one rectangle to the die and the
+  read-back fails on any routing layer not obstructed over the whole outline.
 - The flow-only multicycle on scan_en rests on the scan protocol. The scan
   shift simulation asserts the protocol of that bench only, not of a tester.
 - Repair builds the scan_en fanout as a chain of about a dozen buffers,

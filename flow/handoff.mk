@@ -106,7 +106,8 @@ handoff-check:
 	echo "handoff-check: every view read back"
 
 # Damaged copies of the views: the abstract without out_valid's pin, the
-# cluster's SPEF without out_valid's net and the functional SDC with out_ready
+# abstract with M4's obstruction 2 um short of the north edge, the cluster's
+# SPEF without out_valid's net and the functional SDC with out_ready
 # renamed. Each must fail the read-back with exactly one FAIL line, and for
 # that reason.
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
@@ -120,6 +121,12 @@ handoff-check-fault:
 	  echo "handoff-check-fault: the read-back passed an abstract without out_valid"; exit 1; fi
 	test "$$(grep -c '^FAIL  ' $(HANDOFF_FAULT)/lef.log)" = 1
 	grep '^FAIL  lef pins: no pin for out_valid$$' $(HANDOFF_FAULT)/lef.log
+
+	$(PYTHON_EXE) flow/handoff/damage.py lef-obstruction $(HANDOFF)/ldpc_cluster.lef $(HANDOFF_FAULT)/obstruction.lef M4
+	if $(call handoff_ports,$(HANDOFF_FAULT)/obstruction.lef) > $(HANDOFF_FAULT)/obstruction.log 2>&1; then \
+	  echo "handoff-check-fault: the read-back passed an abstract with M4 open along the north edge"; exit 1; fi
+	test "$$(grep -c '^FAIL  ' $(HANDOFF_FAULT)/obstruction.log)" = 1
+	grep '^FAIL  lef obstructions: not obstructed over the whole .* outline: M4$$' $(HANDOFF_FAULT)/obstruction.log
 
 	$(PYTHON_EXE) flow/handoff/damage.py spef-net $(HANDOFF)/ldpc_cluster.spef $(HANDOFF_FAULT)/ldpc_cluster.spef out_valid
 	if $(call handoff_cluster_spef,$(HANDOFF_FAULT)/ldpc_cluster.spef) > $(HANDOFF_FAULT)/spef.log 2>&1; then \

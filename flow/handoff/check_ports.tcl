@@ -130,20 +130,24 @@ foreach {name type} {VDD POWER VSS GROUND} {
 }
 item $supply_ok "lef supply pins" [join $supply_text {; }]
 
-set obstructed {}
+# Each routing layer must be obstructed over the whole outline by one
+# rectangle.
+set covered {}
 foreach box [$master getObstructions] {
-  lappend obstructed [[$box getTechLayer] getName]
+  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
+    lappend covered [[$box getTechLayer] getName]
+  }
 }
 set open {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  if {$layer ni $obstructed} {
+  if {$layer ni $covered} {
     lappend open $layer
   }
 }
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 item [expr {![llength $open]}] "lef obstructions" \
-  [expr {[llength $open] ? "no obstruction on [join $open {, }]" : "M1 to M9 obstructed, outline $width x $height um"}]
+  [expr {[llength $open] ? "not obstructed over the whole $width x $height um outline: [join $open {, }]" : "M1 to M9 obstructed over the whole $width x $height um outline"}]
 
 # LIBERTY
 foreach path $::env(CHECK_LIBS) {

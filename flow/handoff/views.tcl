@@ -154,3 +154,29 @@ foreach name {VDD VSS} {
 }
 
 write_abstract_lef -bloat_occupied_layers $out/ldpc_cluster.lef
+
+# OBSTRUCTIONS
+# The abstract obstructs each layer only as far as the block's shapes reach,
+# which left a 1.057 um strip along the north edge open. Each layer's one
+# rectangle is widened to the die, since no wire of the chip may cross the
+# block.
+set die [$block getDieArea]
+set outline [format "RECT  %s %s %s %s ;" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  ord::dbu_to_microns $value
+}]]
+set file [open $out/ldpc_cluster.lef r]
+set text [read $file]
+close $file
+if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
+  error "the abstract has no obstruction section"
+}
+set section [string range $text {*}$span]
+set layers [regexp -all {\n    LAYER \S+ ;} $section]
+set count [regsub -all {RECT  [-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ ;} $section $outline section]
+if {!$layers || $count != $layers} {
+  error "the abstract's obstructions hold $count rectangles on $layers layers, one a layer expected"
+}
+set file [open $out/ldpc_cluster.lef w]
+puts -nonewline $file [string replace $text {*}$span $section]
+close $file
+puts "abstract: $layers obstructions widened to the die ($outline)"
