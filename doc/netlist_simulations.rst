@@ -2,10 +2,12 @@
 Gate-level simulations of the netlists
 ======================================
 
-Three checks of our own run on the netlists that the flow writes, because
+Checks of our own run on the netlists that the flow writes, because
 ``signoff`` does not measure what they measure: a scan shift through every
 chain, the SRAM enables in the bench's BIST, idle, quarter-load and workload
-runs, and the ratios of idle and quarter-load power to full load. Their
+runs, the tile clocks in idle, and the ratios of idle and quarter-load power
+to full load. One more runs on the RTL, since it reads the crossings'
+internal registers: no handshake may copy its word as it changes. Their
 targets are in ``flow/gls.mk``, and ``make own-sims`` runs them all with their
 fault cases. Everything they write goes to ``build/checks/own/gls``.
 
@@ -73,6 +75,22 @@ Checks
        an unreadable line
      - ``make gls-sram-fault``: a copy of the cluster with bank 0's ce_in tied
        high must fail the idle run on bank 0, and bank 1 must pass
+   * - Tile clocks in idle
+     - ``make gls-clocks``
+     - a clock edge at any tile's clock port in the idle window, a tile
+       without a monitor or without an edge before the window, a bench run
+       that does not end in BENCH PASS, an unreadable line
+     - ``make gls-clocks-fault``: a copy of the cluster with tile 5's clock
+       gate enable tied high must fail on u_tile5 alone; the RTL must pass,
+       and the RTL with load_hold bit 0 of tile 5 held at 1 must fail on
+       u_tile5 alone
+   * - Handshakes (on the RTL)
+     - ``make gls-handshake``
+     - a copy of a handshake's hold register within 1 ns of a change of it,
+       in either order, a crossing without a monitor or without a copy, a
+       bench run that does not end in BENCH PASS, an unreadable line
+     - ``make gls-handshake-fault``: the RTL with the status crossing's
+       source_settled held at 1 must fail on that crossing alone
    * - Power ratios
      - ``make gls-power``
      - idle standard-cell power above 15% of the workload's, quarter load
@@ -136,6 +154,41 @@ every cycle in which its ce_in is high at its clock edge.
 windows that the bench prints (``idle_from_ns`` to ``idle_to_ns`` and so on),
 and requires the bench's own BENCH PASS. The bench checks the same limits
 through its SRAM model, so the two counts must agree.
+
+Tile clocks in idle
+-------------------
+
+Each tile's clock is gated at its root, so no tile may see a clock edge while
+the cluster is idle. A probe, ``tests/gls/tile_clock_monitor.sv``, is bound
+into each ``ldpc_tile`` and logs every rising edge at its clock port, and
+``tests/gls/tile_clocks.py`` counts them in the idle run's window. The idle
+run decodes a frame on every tile before the window, so a tile without an
+edge before it fails as a monitor that saw nothing.
+
+No port of the cluster shows a clock that runs with no work, so the
+project's bench cannot see it. The fault case therefore runs the check on the
+RTL too, once as it stands and once with load_hold bit 0 of tile 5 held at 1,
+a mutant that survives the bench (verification document, Coverage and mutants).
+
+Handshakes on the RTL
+---------------------
+
+The two crossings between dec_clk and fab_clk (``u_config_crossing`` and
+``u_status_crossing``) copy a hold register that only changes while no copy
+is due. A probe, ``tests/crossings/handshake_monitor.sv``, is bound into each
+``ldpc_handshake`` of the RTL and logs every copy that comes within 1 ns of a
+change of the hold register, before or after it. The handshake keeps about
+two destination cycles between the two. ``tests/crossings/handshake_check.py``
+reads the bench's ``+test=resets`` runs with seeds 4 and 5 and its
+``+test=config`` run, where resets of one side during a transfer are most
+frequent. The check reads internal signals, so it runs on the RTL and not on
+the netlists.
+
+A copy that takes the word while it changes is a timing hazard between two
+asynchronous clocks and shows at no port in a zero-delay run. The status
+crossing's settle time after a reset of its source guards against it, and
+the fault case removes that settle time, a mutant that survives the bench
+(verification document, Coverage and mutants).
 
 Power ratios
 ------------

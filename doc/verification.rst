@@ -290,10 +290,12 @@ the tile has a bench of its own, which catches all four.
        test=idle saw 600 edges at tile 5 with this fault in a copy of the
        RTL, and none at any tile without it (commit ed3e743). The design
        check refuses a bench that reaches inside the design (item
-       bench/inside, seen to fail on that copy), so the check is not kept.
-       The idle power ratio has been measured since run 019 (5.6% in run
-       024), but never with this fault, so whether it would catch it is not
-       known.
+       bench/inside, seen to fail on that copy), so the check is not kept
+       in this bench. Our own check of the tile clocks in idle
+       (``make gls-clocks``, gate-level simulations document) binds the same
+       count into the tiles, and its fault case runs it on the RTL with this
+       mutant put in: 600 edges at u_tile5 in the 600 ns idle window and none
+       at the other tiles, where the unchanged RTL has none at any (run 030).
    * - ldpc_handshake (status crossing), source_settled stuck at 1
        (survivor 108)
      - Lets the dec_clk side load the hold register at once after dec_rst_n,
@@ -307,7 +309,13 @@ the tile has a bench of its own, which catches all four.
        closest 0.056 ns after it, while every count read passed. Without the fault no copy in the twelve runs
        came within 5.0 ns of a change. The probe reads the crossing's own
        registers, which the design check refuses and which the synthesized
-       netlist keeps only as flattened cell names, so it is not kept.
+       netlist keeps only as flattened cell names, so it is not kept in this
+       bench. Our own handshake check (``make gls-handshake``, gate-level
+       simulations document) binds a monitor into each crossing of the RTL
+       and fails on a copy within 1 ns of a change of the hold register. Its
+       fault case puts this mutant in: the status crossing fails with 7 and
+       11 such copies in the reset runs with seeds 4 and 5, the first 0.22 ns
+       after a change, and the configuration crossing passes (run 030).
    * - ldpc_tile_control, three mutants that hold ``loading`` at 0
        (survivors 93, 97 and 107)
      - ``loading`` only keeps the tile's busy output high between beats of a

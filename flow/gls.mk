@@ -22,9 +22,10 @@ GLS_CLUSTER_SPEF ?= $(GLS_CLUSTER_DIR)/final.spef
 GLS_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: own-sims gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault gls-activity gls-power \
-  gls-power-fault gls-replay-fault gls-force
+  gls-power-fault gls-replay-fault gls-clocks gls-clocks-fault gls-handshake gls-handshake-fault gls-force
 
-own-sims: gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault gls-power gls-power-fault gls-replay-fault
+own-sims: gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault gls-clocks gls-clocks-fault \
+  gls-handshake gls-handshake-fault gls-power gls-power-fault gls-replay-fault
 
 # A netlist is taken by the hash of its contents, kept in a stamp of this
 # folder, so that nothing here asks make to rebuild a flow stage.
@@ -159,7 +160,8 @@ gls-scan-fault: $(GLS_TILE_SCAN)/chains.hex $(GLS_CELLS)
 # The project's bench with the tile's netlist in place of its abstract and an
 # enable log bound into each SRAM model.
 GLS_BENCH := $(GLS_BUILD)/bench
-GLS_BENCH_FILES := tb/ldpc_tb_pkg.sv tb/fakeram7_64x256.sv tb/ldpc_cluster_tb.sv tests/gls/sram_enable_monitor.sv
+GLS_BENCH_FILES := tb/ldpc_tb_pkg.sv tb/fakeram7_64x256.sv tb/ldpc_cluster_tb.sv tests/gls/sram_enable_monitor.sv \
+  tests/gls/tile_clock_monitor.sv
 GLS_BENCH_RUNS := bist idle quarter workload
 
 # The recorder (tests/gls/stimulus_record.sv) is idle unless a plusarg asks
@@ -204,6 +206,96 @@ gls-sram-fault: $(GLS_CLUSTER_NETLIST) $(GLS_BENCH_FILES) $(GLS_CELLS)
 	grep -q "^FAIL  sram idle bank 0: [1-9]" $(GLS_SRAM_FAULT)/check.log
 	grep -q "^PASS  sram idle bank 1: 0 " $(GLS_SRAM_FAULT)/check.log
 	@echo "PASS  gls-sram-fault: the idle run fails on bank 0"
+
+# TILE CLOCKS IN IDLE
+# No tile may see a clock edge in the idle run's window, since each tile's
+# clock is gated at its root.
+gls-clocks: $(GLS_BENCH)/idle.log
+	$(PYTHON_EXE) tests/gls/tile_clocks.py $(GLS_BENCH)/idle.log
+
+# A copy of the cluster netlist with tile 5's clock gate enable tied high
+# must fail on u_tile5 alone. So must the RTL with load_hold bit 0 of tile 5
+# held at 1, a mutant that the bench at the ports cannot see, while the RTL
+# itself passes.
+GLS_CLOCKS_FAULT := $(GLS_BUILD)/clocks_fault
+GLS_RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+define gls_clocks_run
+	$(GLS_VERILATOR) --top-module ldpc_cluster_tb -Mdir $(GLS_CLOCKS_FAULT)/$(1)/obj -o bench tests/gls/tile.vlt \
+	  $(GLS_BENCH_FILES) $(2) $(GLS_CELLS) > $(GLS_CLOCKS_FAULT)/$(1)/compile.log 2>&1
+	$(GLS_CLOCKS_FAULT)/$(1)/obj/bench +test=idle +verilator+rand+reset+2 +verilator+seed+1 \
+	  > $(GLS_CLOCKS_FAULT)/$(1)/idle.log 2>&1 || true
+	$(PYTHON_EXE) tests/gls/tile_clocks.py $(GLS_CLOCKS_FAULT)/$(1)/idle.log > $(GLS_CLOCKS_FAULT)/$(1)/check.log; \
+	  echo $$? > $(GLS_CLOCKS_FAULT)/$(1)/status
+	cat $(GLS_CLOCKS_FAULT)/$(1)/check.log
+endef
+
+gls-clocks-fault: $(GLS_CLUSTER_NETLIST) $(GLS_BENCH_FILES) $(GLS_CELLS) $(GLS_RTL)
+	rm -rf $(GLS_CLOCKS_FAULT)
+	mkdir -p $(GLS_CLOCKS_FAULT)/netlist $(GLS_CLOCKS_FAULT)/rtl $(GLS_CLOCKS_FAULT)/mutant/rtl
+	$(PYTHON_EXE) tests/gls/tie_pin.py $(GLS_CLUSTER_NETLIST) $(GLS_CLOCKS_FAULT)/netlist/ldpc_cluster.v \
+	  '\u_tile_gate5.u_icg' ENA 1
+	$(call gls_clocks_run,netlist,$(GLS_CLOCKS_FAULT)/netlist/ldpc_cluster.v $(GLS_TILE_NETLIST))
+	test "$$(cat $(GLS_CLOCKS_FAULT)/netlist/status)" = 1
+	test "$$(grep -c '^FAIL  ' $(GLS_CLOCKS_FAULT)/netlist/check.log)" = 1
+	grep -q '^FAIL  tile clocks idle u_tile5: [1-9][0-9]* edges' $(GLS_CLOCKS_FAULT)/netlist/check.log
+
+	$(call gls_clocks_run,rtl,$(GLS_RTL))
+	test "$$(cat $(GLS_CLOCKS_FAULT)/rtl/status)" = 0
+
+	cp $(GLS_RTL) $(GLS_CLOCKS_FAULT)/mutant/rtl/
+	sed -i -e "s/^      load_hold <= '0;/      load_hold <= 24'h008000;/" \
+	  -e 's/^      load_hold <= load_hold_next;/      load_hold <= load_hold_next | 24'"'"'h008000;/' \
+	  $(GLS_CLOCKS_FAULT)/mutant/rtl/ldpc_cluster.sv
+	test "$$(diff rtl/ldpc_cluster.sv $(GLS_CLOCKS_FAULT)/mutant/rtl/ldpc_cluster.sv | grep -c '^>')" = 2
+	$(call gls_clocks_run,mutant,$(addprefix $(GLS_CLOCKS_FAULT)/mutant/,$(GLS_RTL)))
+	test "$$(cat $(GLS_CLOCKS_FAULT)/mutant/status)" = 1
+	test "$$(grep -c '^FAIL  ' $(GLS_CLOCKS_FAULT)/mutant/check.log)" = 1
+	grep -q '^FAIL  tile clocks idle u_tile5: [1-9][0-9]* edges' $(GLS_CLOCKS_FAULT)/mutant/check.log
+	@echo "PASS  gls-clocks-fault: the tied gate and the mutant fail on u_tile5 alone, the RTL passes"
+
+# HANDSHAKES ON THE RTL
+# The bench on the RTL with a monitor in each ldpc_handshake: no copy of the
+# hold register may come within 1 ns of a change of it. The reset runs are
+# where a missed settle time shows.
+GLS_HANDSHAKE := $(GLS_BUILD)/handshake
+GLS_HANDSHAKE_RUNS := resets:4 resets:5 config:1
+GLS_HANDSHAKE_FILES := $(GLS_BENCH_FILES) tests/crossings/handshake_monitor.sv
+
+define gls_handshake_runs
+	$(GLS_VERILATOR) --top-module ldpc_cluster_tb -Mdir $(1)/obj -o bench tests/gls/tile.vlt \
+	  $(GLS_HANDSHAKE_FILES) $(2) $(GLS_CELLS) > $(1)/compile.log 2>&1
+	for run in $(3); do \
+	  $(1)/obj/bench +test=$${run%%:*} +seed=$${run##*:} +verilator+rand+reset+2 +verilator+seed+1 \
+	    > $(1)/$${run%%:*}_$${run##*:}.log 2>&1 || true; \
+	done
+endef
+
+gls-handshake: $(GLS_HANDSHAKE_FILES) $(GLS_CELLS) $(GLS_RTL)
+	rm -rf $(GLS_HANDSHAKE)
+	mkdir -p $(GLS_HANDSHAKE)
+	$(call gls_handshake_runs,$(GLS_HANDSHAKE),$(GLS_RTL),$(GLS_HANDSHAKE_RUNS))
+	$(PYTHON_EXE) tests/crossings/handshake_check.py $(foreach run,$(GLS_HANDSHAKE_RUNS),$(GLS_HANDSHAKE)/$(subst :,_,$(run)).log)
+
+# The RTL with the status crossing's source_settled held at 1, a mutant that
+# the bench at the ports cannot see, must fail on that crossing alone.
+GLS_HANDSHAKE_FAULT := $(GLS_BUILD)/handshake_fault
+
+gls-handshake-fault: $(GLS_HANDSHAKE_FILES) $(GLS_CELLS) $(GLS_RTL)
+	rm -rf $(GLS_HANDSHAKE_FAULT)
+	mkdir -p $(GLS_HANDSHAKE_FAULT)/rtl
+	cp $(GLS_RTL) $(GLS_HANDSHAKE_FAULT)/rtl/
+	sed -i 's/^    assign source_settled = (source_wait == .*;$$/    assign source_settled = 1'"'"'b1;/' \
+	  $(GLS_HANDSHAKE_FAULT)/rtl/ldpc_handshake.sv
+	test "$$(diff rtl/ldpc_handshake.sv $(GLS_HANDSHAKE_FAULT)/rtl/ldpc_handshake.sv | grep -c '^>')" = 1
+	$(call gls_handshake_runs,$(GLS_HANDSHAKE_FAULT),$(addprefix $(GLS_HANDSHAKE_FAULT)/,$(GLS_RTL)),resets:4 resets:5)
+	if $(PYTHON_EXE) tests/crossings/handshake_check.py $(GLS_HANDSHAKE_FAULT)/resets_4.log $(GLS_HANDSHAKE_FAULT)/resets_5.log \
+	  > $(GLS_HANDSHAKE_FAULT)/check.log; then \
+	  cat $(GLS_HANDSHAKE_FAULT)/check.log; echo "FAIL  gls-handshake-fault: the check passed the mutant"; exit 1; fi
+	cat $(GLS_HANDSHAKE_FAULT)/check.log
+	grep -q '^FAIL  handshake u_status_crossing ' $(GLS_HANDSHAKE_FAULT)/check.log
+	! grep -q '^FAIL  handshake \(u_config_crossing \|/\|build\)' $(GLS_HANDSHAKE_FAULT)/check.log
+	@echo "PASS  gls-handshake-fault: the mutant fails on the status crossing alone"
 
 # ACTIVITY
 # Each dump run repeats its bench run up to the end of the window that the
