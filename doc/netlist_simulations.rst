@@ -32,7 +32,8 @@ of the power runs in Icarus (see Power ratios).
   ``tests/gls/asap7_sequential.v``. The kit models them with sequential UDPs,
   which Verilator accepts but evaluates as blocking assignments. A value then
   passes a whole chain in one edge. A three-flop chain showed this against
-  Icarus.
+  Icarus. ``make gls-models`` compares each of our 13 models with the kit's
+  in Icarus (below).
 - The kit's models cover RVT names only. The LVT and SLVT cells have the same
   functions, so the build copies the models under their suffixes.
 - The SRAMs use the bench's model, ``tb/fakeram7_64x256.sv``.
@@ -59,6 +60,13 @@ Checks
      - Command
      - Fails on
      - Fault case
+   * - Cell models
+     - ``make gls-models``
+     - an output of one of our flop or clock gate models that differs from
+       the kit's model at any of the 79,988 samples, or an output that never
+       takes both values
+     - ``make gls-models-fault``: our SDFHx2 without its scan mux and our
+       ICGx3 with its latch always open must fail, and no other cell
    * - Scan shift
      - ``make gls-scan-tile``, ``make gls-scan-cluster``
      - a chain that does not trace from scan_out back to its scan_in, a scan
@@ -112,6 +120,19 @@ Checks
        out_valid inverted at the middle edge must fail the replay at that
        edge alone; the conversion must fail with a window 1 ns late and with
        one pin of the netlist moved to a net that the dump lacks
+
+Cell models
+-----------
+
+``tests/gls/model_check_tb.v`` puts each of our models beside the kit's model
+of the same cell in one Icarus run, ours renamed with the prefix ``own_``,
+on the same inputs. The clock has a 10 ns period. D, SI, ENA and SE (high in
+a quarter of the changes) change at random once in each clock phase, never
+on a clock edge, and every output is compared four times a cycle between
+events, from the fourth cycle on, over 20,000 cycles. The comparison is four
+state, so an unknown output on one side only also fails. The kit's Verilog
+covers RVT only, and the LVT and SLVT copies differ from ours in the suffix
+alone.
 
 Scan shift
 ----------
@@ -356,8 +377,9 @@ Not covered
   second random start stands in for them in the scan shift.
 - All runs are zero-delay, so they say nothing of timing. The SDF of the
   routed netlists is not used.
-- The flop and clock gate models are our own, checked against the kit's
-  models only on a three-flop chain and a single clock gate.
+- The flop and clock gate models are our own. They are compared with the
+  kit's models cell by cell under random inputs in zero delay
+  (``make gls-models``), not in a netlist, and not for timing.
 - Only the bench's BIST, idle, quarter and workload runs are repeated on the
   netlist here. The other eight runs on netlists are left to ``signoff``.
 - The first dump left out every name that begins with an underscore, which

@@ -22,10 +22,10 @@ GLS_CLUSTER_SPEF ?= $(GLS_CLUSTER_DIR)/final.spef
 GLS_KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: own-sims gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault gls-activity gls-power \
-  gls-power-fault gls-replay-fault gls-clocks gls-clocks-fault gls-handshake gls-handshake-fault gls-force
+  gls-power-fault gls-replay-fault gls-clocks gls-clocks-fault gls-handshake gls-handshake-fault gls-models gls-models-fault gls-force
 
-own-sims: gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault gls-clocks gls-clocks-fault \
-  gls-handshake gls-handshake-fault gls-power gls-power-fault gls-replay-fault
+own-sims: gls-models gls-models-fault gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram gls-sram-fault \
+  gls-clocks gls-clocks-fault gls-handshake gls-handshake-fault gls-power gls-power-fault gls-replay-fault
 
 # A netlist is taken by the hash of its contents, kept in a stamp of this
 # folder, so that nothing here asks make to rebuild a flow stage.
@@ -206,6 +206,45 @@ gls-sram-fault: $(GLS_CLUSTER_NETLIST) $(GLS_BENCH_FILES) $(GLS_CELLS)
 	grep -q "^FAIL  sram idle bank 0: [1-9]" $(GLS_SRAM_FAULT)/check.log
 	grep -q "^PASS  sram idle bank 1: 0 " $(GLS_SRAM_FAULT)/check.log
 	@echo "PASS  gls-sram-fault: the idle run fails on bank 0"
+
+# CELL MODELS AGAINST THE KIT
+# Icarus runs both the kit's models and ours, renamed, side by side under
+# random inputs and compares every output between events.
+GLS_MODELS := $(GLS_BUILD)/models
+GLS_KIT_SEQUENTIAL := $(GLS_KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+define gls_models_run
+	iverilog -g2012 -o $(1)/check.vvp -s model_check_tb tests/gls/model_check_tb.v $(1)/own.v $(GLS_KIT_SEQUENTIAL) \
+	  > $(1)/compile.log 2>&1
+	vvp -n $(1)/check.vvp > $(1)/check.log
+	grep -E '^(PASS|FAIL|MODELS)' $(1)/check.log
+endef
+
+gls-models: tests/gls/model_check_tb.v tests/gls/asap7_sequential.v
+	rm -rf $(GLS_MODELS)
+	mkdir -p $(GLS_MODELS)
+	sed 's/^module \([A-Za-z0-9_]*\)_ASAP7_75t_R/module own_\1_ASAP7_75t_R/' tests/gls/asap7_sequential.v > $(GLS_MODELS)/own.v
+	$(call gls_models_run,$(GLS_MODELS))
+	grep -q '^MODELS PASS: 13 cells$$' $(GLS_MODELS)/check.log
+	! grep -q '^FAIL' $(GLS_MODELS)/check.log
+
+# Our SDFHx2 without its scan mux and our ICGx3 with its latch always open
+# must fail, and no other cell.
+GLS_MODELS_FAULT := $(GLS_BUILD)/models_fault
+
+gls-models-fault: tests/gls/model_check_tb.v tests/gls/asap7_sequential.v
+	rm -rf $(GLS_MODELS_FAULT)
+	mkdir -p $(GLS_MODELS_FAULT)
+	sed -e 's/^module \([A-Za-z0-9_]*\)_ASAP7_75t_R/module own_\1_ASAP7_75t_R/' \
+	  -e '/^module own_SDFHx2_/,/^endmodule/s/QN <= SE ? ~SI : ~D;/QN <= ~D;/' \
+	  -e '/^module own_ICGx3_/,/^endmodule/s/always_latch if (!CLK) open = ENA | SE;/always @* open = ENA | SE;/' \
+	  tests/gls/asap7_sequential.v > $(GLS_MODELS_FAULT)/own.v
+	test "$$(diff tests/gls/asap7_sequential.v $(GLS_MODELS_FAULT)/own.v | grep -c '^> .*\(<= ~D;\|always @\*\)')" = 2
+	$(call gls_models_run,$(GLS_MODELS_FAULT))
+	test "$$(grep -c '^FAIL' $(GLS_MODELS_FAULT)/check.log)" = 2
+	grep -q '^FAIL  model SDFHx2: ' $(GLS_MODELS_FAULT)/check.log
+	grep -q '^FAIL  model ICGx3: ' $(GLS_MODELS_FAULT)/check.log
+	@echo "PASS  gls-models-fault: the two broken models fail, and no other"
 
 # TILE CLOCKS IN IDLE
 # No tile may see a clock edge in the idle run's window, since each tile's
