@@ -111,6 +111,7 @@ own-flat-timing-fault:
 # session given a register that the netlist does not hold must stop before
 # timing anything.
 own-flat-references-fault:
+	rm -rf $(OWN)/references_fault
 	mkdir -p $(OWN)/references_fault
 	if REFERENCE_CORNER=slow SIGNOFF_MODE=func REFERENCE_NETLIST=$(OWN_CLUSTER_NETLIST) REFERENCE_SPEF=$(OWN_CLUSTER_SPEF) \
 	  REFERENCE_TILE_LIB=$(OWN)/references_fault/missing.lib REFERENCE_OUT=$(OWN)/references_fault/references.txt \
