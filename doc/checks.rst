@@ -58,9 +58,12 @@ Checks
      - Script
      - Fault case (``-fault`` target)
    * - ``own-flat-timing``
-     - ``scripts/flat_timing.tcl`` (sta), ``scripts/stitch_spef.py``
+     - ``scripts/reference_pins.tcl`` and ``scripts/flat_timing.tcl`` (sta),
+       ``scripts/stitch_spef.py``
      - tile ``u_tile3`` without a SPEF must fail on parasitics and on
-       edges, in ``u_tile3`` and no other tile
+       edges, in ``u_tile3`` and no other tile; the register pick without the
+       tile's view, and a flat session given a register that the netlist
+       lacks, must fail (``own-flat-references-fault``)
    * - ``own-skew``
      - ``scripts/check_skew.tcl``
      - a tile netlist whose first leaf clock buffer is a delay cell
@@ -110,9 +113,28 @@ session judges four items:
 - setup and hold: WNS and TNS, failing on a negative slack
 
 The CTS dummy loads, whose outputs drive nothing, are counted and not judged.
-Note that in the flat
-session the mean clock arrival that the constraints' port budgets count from
-is that of every register of the cluster, the tiles' included.
+
+The port budgets count from the mean clock arrival at the registers of the
+block that is signed off. Where the tiles are hardened blocks, as in
+sign-off's session and in the hand-off SDC, the constraints pick a register
+among the top's own registers. In a flat netlist the same pick would take the
+mean over every register inside the tiles too, and so time the ports
+against another budget. In run 027's flat arrivals that mean lies 22.7 ps
+after the top's at SS (20.1 ps at FF), and the flat session picked a register
+in ``u_tile3`` and failed setup at SS by 4.8 ps on in_valid. Before each
+flat session, ``scripts/reference_pins.tcl`` therefore loads the cluster's
+netlist with the tile's timing view and the top's SPEF at the session's corner
+and mode, reads the constraints and writes the register picked for each
+clock. The flat session reads a copy of the constraints in which each pick is
+replaced by that register and the clocks are propagated, and it stops if a
+clock is left ideal, a register is missing from the flat netlist or a line
+of the register file is not understood.
+
+The pick can differ from sign-off's, because sign-off extracts its own
+parasitics. In run 029 at SS, our dec_clk register
+(``u_input_stage.g_entry[1].beat_data[145]``) and sign-off's
+(``g_bank[0].u_reorder.g_status[13].entry[1]``) lay 0.5 ps apart in the flat
+arrivals, and the fab_clk registers were the same.
 
 The banks are timed on their one typical view, with the constraints' 10%
 derates on their own delays at both corners. A slack on a path into or out of
@@ -194,33 +216,33 @@ tile, is counted twice.
 Results
 =======
 
-``make own-checks`` ran in run 027 on the routed tile and cluster of that
-run, with the peak workload's activity from the simulation of that cluster's
-netlist (418 of 1,054,800 pins unannotated, netlist simulations document,
-Power ratios). Every check passed except flat timing, whose functional
-session at SS failed on setup. The tile's ``final.v`` is that of runs 012,
-016, 020 and 024.
+``make own-checks`` ran in run 030 on the routed tile and cluster of run 027,
+which run 030 did not rebuild, with the peak workload's activity from the
+simulation of that cluster's netlist (418 of 1,054,800 pins unannotated,
+netlist simulations document, Power ratios). Every check passed. Run 029 gave
+the same figures. The tile's ``final.v`` is that of runs 012, 016, 020 and
+024.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 54 20
 
    * - Item
-     - Run 027
+     - Run 030
      - Limit
    * - flat timing, func, SS
-     - FAIL: setup -4.8 ps (TNS -4.8 ps) on one endpoint, in_valid into
-       u_input_stage.count[1], whose budget counts from the mean of all
-       registers (below); hold +31.8 ps
+     - setup +9.8 ps, inside the tiles (``noise_shift[1]`` into
+       ``node[118].u_node.decision``, the tile's own worst path); hold
+       +31.8 ps
      - at least 0 ps
    * - flat timing, func, FF
-     - setup +157.5 ps, hold +8.2 ps
+     - setup +181.4 ps, hold +8.2 ps (sign-off's figure)
      - at least 0 ps
    * - flat timing, shift, SS and FF
      - setup +416.5 and +461.3 ps, hold +58.7 and +11.9 ps
      - at least 0 ps
    * - flat timing, func, TT (printed, not judged)
-     - setup +100.0 ps, hold +16.0 ps
+     - setup +125.5 ps, hold +16.0 ps
      -
    * - parasitics and edges, every session
      - no driver with loads lacks parasitics (2,307 drivers without loads
@@ -230,7 +252,7 @@ session at SS failed on setup. The tile's ``final.v`` is that of runs 012,
      - 53.3, 44.5 and 39.4 ps
      - 80 ps
    * - skew across the cluster, SS
-     - 89.4 ps over 24,916 registers (453.1 to 542.6 ps, both ends in the
+     - 89.4 ps over 24,914 registers (453.1 to 542.6 ps, both ends in the
        top; tiles 474.3 to 533.2 ps)
      - 100 ps
    * - skew across the cluster, TT
@@ -264,17 +286,10 @@ session at SS failed on setup. The tile's ``final.v`` is that of runs 012,
      - tile 2.15 mV + top 8.96 mV = 11.11 mV, 1.59% of 0.7 V
      - 3%
 
-The failing setup path enters at in_valid with the constraints' 500 ps
-input delay, counted from the reference register that the constraints pick
-at the mean clock arrival of the registers they see. In the flat session they
-see every register of the cluster, so the reference is a tile register
-(``u_tile3``'s noise generator, 542.5 ps at SS). Where the tiles are
-hardened blocks, as in sign-off's session, the constraints' helper leaves
-their instances out of the mean; sign-off reads +23.4 ps at worst. The
-flow's stages pick theirs before any parasitics (flow document, Open items).
-Which registers the port budgets of a hierarchical block count from is not
-settled between this check and sign-off, and the check has been left as it
-is.
+In run 027 the flat session still took the constraints' own pick, a register
+of ``u_tile3``, and failed setup at SS by 4.8 ps on in_valid into
+``u_input_stage.count[1]``, where sign-off reads +23.4 ps (run 029 record).
+Flat setup at FF read +157.5 ps then.
 
 The drop is taken at 99.31 mW, 1.25 times the workload's 79.44 mW (the top
 9.38 mW, the tiles 7.32 to 7.60 mW each, each bank at 5 mW). The tile copy
@@ -284,22 +299,25 @@ paths through the banks and the banks' share of the drop are estimates.
 Fault cases
 -----------
 
-The lines are from ``make own-checks-fault`` in run 027, which passed (14
+The lines are from ``make own-checks-fault`` in run 029, which passed (11
 minutes). Each fault case fails a check that passed on the clean inputs of
-that run. The flat timing fault case runs the functional session at SS
-only, whose setup failed on the clean inputs too (Results); the case is
-judged on its parasitics and edges items, which passed there.
+that run.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Seen (run 027)
+     - Seen (run 029)
    * - ``own-flat-timing-fault``
      - ``FAIL parasitics func slow: 33549 drivers with loads and no
        parasitics (u_tile3 33549)`` and ``FAIL edges func slow: 322 loads
        that their driver's parasitics do not reach (u_tile3 247, top 75)``,
        and in no other tile
+   * - ``own-flat-references-fault``
+     - ``FAIL references: missing .../missing.lib`` from the register pick
+       without the tile's view, and ``FAIL references: dec_clk's register
+       pin u_input_stage/no_such_register/CLK is not in the flat netlist``
+       before any timing
    * - ``own-skew-fault``
      - ``FAIL tile skew u_tile0 slow: 187.3 ps`` and the same in the other
        seven copies, and with two corners missing ``FAIL inputs: no arrivals
@@ -318,11 +336,10 @@ judged on its parasitics and edges items, which passed there.
 Open items
 ==========
 
-- Flat setup at SS fails by 4.8 ps in run 027, on one port path whose
-  budget the flat session counts from the mean of every register of the
-  cluster (Results). Where the tiles are hardened blocks, as in sign-off's
-  session, the constraints' helper leaves their instances out of the mean.
-- Skew across the cluster passes with 10.6 ps to spare at SS (run 027).
+- The flat session's reference registers come from our own extraction, and
+  sign-off extracts its own, so the two can pick different registers near
+  the mean (0.5 ps apart at SS and 0.3 ps at FF in run 029).
+- Skew across the cluster passes with 10.6 ps to spare at SS (run 030).
   Both ends lie in the top (453.1 and 542.6 ps), which no stage moves.
 - The tile's drop is taken for the copy that draws most and its own feed
   points. The other seven copies are not analysed at the tile level.

@@ -1259,13 +1259,19 @@ Open items
 
 - Each stage of both levels reads the SDC as it loads its database, before
   any parasitics, so the port budgets' reference register is the one nearest
-  the mean arrival without wires (``u_mbist.pending`` in the cluster). With
-  the routed parasitics of run 024's ECO it sat 15 ps after the mean at SS,
-  and with the global route's estimates of run 027 about 70 ps. The flow
-  therefore repairs the ports against a reference that can lie that far from
-  the mean, and reads input hold and output setup better by as much. Reading
-  the SDC after the parasitics in each stage would change every stage from
-  global route on and has not been done.
+  the mean arrival without wires. A probe on run 027's routed databases, the
+  ECO stages' input, read the SDC once before and once after their SPEF
+  (run 029). In the cluster the flow's registers (``u_mbist.pending`` on
+  dec_clk, ``u_status_crossing.dest_data[17]`` on fab_clk) sat 10.7 and
+  7.3 ps after the mean with wires at SS and 3.3 and 4.3 ps at FF, where the
+  SDC read after the SPEF picks registers within 0.2 ps of it. In the tile the
+  flow's register sat 0.6 ps after the mean at SS and 2.1 ps at FF. With the
+  global route's estimates of run 027 the cluster's offset was about 70 ps.
+  The flow therefore repairs the cluster's ports against a reference up to
+  that far from sign-off's, and reads input hold and output setup better by
+  as much. Reading the SDC after the parasitics in each stage would change
+  every stage from global route on, so both levels would need a new build,
+  and has not been done. Sign-off picks its own register and passes.
 - The tiles are lined up with the top at SS only. Our flat check reads
   53.0 ps across the cluster at FF (run 024).
 - The skew across the cluster (83.5 ps at SS in our flat check, run 024) runs

@@ -11,12 +11,15 @@ team needs to place, feed, clock and test the block. What is seen at the ports
 is specified in the interface specification, and the structure of the block in
 the specification.
 
-The figures come from run 024 unless a row names another run. Run 024 built
-both levels from a clean checkout, and the sign-off command gave SIGNOFF PASS
-for ``ldpc_tile`` and for ``ldpc_cluster``. The hand-off views were written
-from its final databases. Our own simulations passed in that run, and of our
-own checks all but flat timing, which fails hold at FF (see Open items).
-Every figure that rests on the SRAM bank is an estimate (see The SRAM bank).
+The figures come from run 027 unless a row names another run. Run 027 built
+both levels from a clean checkout in one pass of ``make signoff``, and the
+sign-off command gave SIGNOFF PASS for ``ldpc_tile`` and for ``ldpc_cluster``.
+The hand-off views were written from its final databases. Our own simulations
+passed in that run, and of our own checks all but flat timing, which failed
+setup at SS on one port path. Runs 029 and 030 repeated the sign-off, our
+simulations and our checks on the same files, with the flat check's port
+budgets counted as in sign-off, and they passed. Every figure that rests on the SRAM
+bank is an estimate (see The SRAM bank).
 
 Outline
 =======
@@ -26,7 +29,7 @@ Outline
    :widths: 20 80
 
    * - Item
-     - Value (run 024)
+     - Value (run 027)
    * - die
      - 408.186 x 244.620 um (99,850.5 um2), origin at (0, 0)
    * - core
@@ -62,7 +65,7 @@ Layers and blockages
      - supply straps at 5.4 um pitch in the tiles and the spine. The tiles'
        supply pins are their M6 straps.
    * - M7
-     - the top's signals, the only signal layer over the tiles (1,134 um of
+     - the top's signals, the only signal layer over the tiles (1,304 um of
        wire), and vertical VDD and VSS straps, 0.544 um wide, 5 um apart,
        10 um pitch for each rail
    * - M8
@@ -80,10 +83,12 @@ banks M1 to M4. Rows are cut 1 um around every macro, and the grid keeps
 For the chip, no signal may cross the block. M1 to M7 carry our signals and
 grid over the whole die, and M8 and M9 carry the mesh with 3.4 um between
 straps, which we keep for the supply. The abstract LEF of ``make handoff``
-obstructs each of M1 to M9 with one rectangle, the extent of that layer's
-shapes (x = 0 to 408.186 um, y = 0 to 243.563 um in run 024). A 1.057 um strip
-along the north edge is therefore left unobstructed on every layer, although
-the block has no shape there.
+obstructs each of M1 to M9 with one rectangle over the whole die (x = 0 to
+408.186 um, y = 0 to 244.620 um). The tool writes each rectangle to the
+extent of that layer's shapes, which ends 1.057 um short of the north edge
+(y = 243.563 um in run 027), so ``make handoff`` widens it to the die, and the
+read-back fails on a routing layer that is not obstructed over the whole
+outline.
 
 Pins
 ====
@@ -102,7 +107,7 @@ abstract LEF names the M9 straps as VDD and VSS pins (Hand-off views).
      - Pins
      - Side
      - Layer
-     - Span (run 024)
+     - Span (run 027)
    * - channel input
      - in_valid, in_ready, in_data[191:0]
      - 194
@@ -146,7 +151,7 @@ on M6 and 0.032 x 0.128 um on M7.
 
    * - Pin
      - Layer
-     - Centre on the south edge (run 024)
+     - Centre on the south edge (run 027)
    * - fab_rst_n
      - M5
      - x = 207.276 um
@@ -226,8 +231,8 @@ most to the drop of the top at 1.25 times the power.
    * - Level
      - Share at the peak
      - Share at 1.25 x the peak
-     - Drop at 1.25 x, VDD (run 024)
-     - Drop at 1.25 x, VSS (run 024)
+     - Drop at 1.25 x, VDD (run 027)
+     - Drop at 1.25 x, VSS (run 027)
    * - tile (u_tile4)
      - 0.3%
      - 0.375%
@@ -236,13 +241,13 @@ most to the drop of the top at 1.25 times the power.
    * - top
      - 2.05%
      - 2.56%
-     - 9.33 mV (1.33%)
-     - 9.90 mV (1.41%)
+     - 8.77 mV (1.25%)
+     - 8.96 mV (1.28%)
    * - both levels
      - 2.35%
      - 2.94%
-     - 11.85 mV (1.69%)
-     - 12.05 mV (1.72%)
+     - 11.29 mV (1.61%)
+     - 11.11 mV (1.59%)
    * - limit
      - 2.4%
      - 3% (21 mV)
@@ -251,21 +256,21 @@ most to the drop of the top at 1.25 times the power.
    * - left under the limit
      - 0.05%
      - 0.06%
-     - 9.15 mV (1.31%)
-     - 8.95 mV (1.28%)
+     - 9.71 mV (1.39%)
+     - 9.89 mV (1.41%)
 
 The power behind these drops is taken at the typical corner from the peak
-workload's simulation of the routed netlist (run 024): the top 9.72 mW, the
+workload's simulation of the routed netlist (run 027): the top 9.38 mW, the
 tiles 7.32 to 7.60 mW each (60.06 mW together) and each bank at the
-specification's 5 mW, 79.78 mW in all and 99.72 mW at 1.25 times. The banks'
+specification's 5 mW, 79.44 mW in all and 99.31 mW at 1.25 times. The banks'
 share is an estimate. The sign-off IR check, on the top's grid at the
-sign-off power of 81.96 mW, gave 1.16% on VDD and 1.18% on VSS against the
-top's 2.05% (run 024).
+sign-off power of 81.63 mW, gave 1.10% on VDD and 1.18% on VSS against the
+top's 2.05% (run 029, which repeated the sign-off on run 027's files).
 
 The specification shares its 3% between the tile and the top only, and takes
 the bumps as ideal sources. It gives the chip no share of its own, so by the
 budgets only 0.06% of 0.7 V is left at 1.25 times the peak. By the measured
-drop, 1.31% on VDD and 1.28% on VSS are left. Any drop on the chip side of
+drop, 1.39% on VDD and 1.41% on VSS are left. Any drop on the chip side of
 the bumps adds to ours and must be agreed against the specification's 3%.
 
 Clocks
@@ -301,43 +306,45 @@ registers come from our skew check on the flat netlists (tiles included). The
 top's mean, the tile clock pins, the bank clock pins and fab_clk come at SS and
 FF from the final stage report (``build/ldpc_cluster/reports/final.txt``). That
 report has no typical corner, so the TT figures of those rows come from one
-OpenSTA session that ran the same clock report
-(``flow/ldpc_cluster/clock_report.tcl``) on the final database and SPEF with the
-typical libraries and the tile's typical view. That session is not part of
-``make``. Its means (366.3 ps on dec_clk, 127.7 ps on fab_clk) are those that
-sign-off reports at TT.
+OpenROAD session that ran the same clock report
+(``flow/ldpc_cluster/clock_report.tcl``) on run 027's final database and SPEF
+with the typical libraries and the tile's typical view. That session is not
+part of ``make``. Its means (354.3 ps on dec_clk, 127.8 ps on fab_clk) are
+also what ``mean_clock_arrival``, the procedure behind the constraints' port
+budgets, gives in that session once the SPEF is read. Sign-off's own report
+at TT was not read for run 027.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 024)
+   * - Figure (run 027)
      - SS
      - TT
      - FF
-   * - dec_clk, all 24,916 registers, flat
-     - 464.9 to 548.3 ps
-     - 346.4 to 407.8 ps
-     - 275.5 to 328.5 ps
+   * - dec_clk, all 24,914 registers, flat
+     - 453.1 to 542.6 ps
+     - 335.7 to 404.9 ps
+     - 265.9 to 328.2 ps
    * - dec_clk, tile registers, flat
-     - 464.9 to 523.4 ps
-     - 346.4 to 397.2 ps
-     - 278.5 to 324.4 ps
+     - 474.3 to 533.2 ps
+     - 351.6 to 402.3 ps
+     - 281.8 to 327.3 ps
    * - dec_clk, mean of the top's 3,946 registers
-     - 497.0 ps
-     - 366.3 ps
-     - 292.5 ps
+     - 481.1 ps
+     - 354.3 ps
+     - 283.3 ps
    * - dec_clk, tile clock pins
-     - 252.8 to 256.3 ps
-     - 192.2 to 196.7 ps
-     - 157.1 to 161.5 ps
+     - 247.1 to 252.6 ps
+     - 187.4 to 193.6 ps
+     - 152.9 to 158.9 ps
    * - dec_clk, bank clock pins
-     - 477.0 to 477.8 ps
-     - 351.1 to 352.5 ps
-     - 279.8 to 280.6 ps
+     - 465.3 to 466.3 ps
+     - 342.5 to 343.9 ps
+     - 273.6 to 274.4 ps
    * - fab_clk, 200 registers
-     - 161.7 to 189.6 ps, mean 176.6 ps
-     - 116.6 to 139.1 ps, mean 127.7 ps
-     - 92.0 to 111.6 ps, mean 100.8 ps
+     - 162.0 to 190.1 ps, mean 176.9 ps
+     - 116.7 to 139.4 ps, mean 127.8 ps
+     - 92.1 to 111.8 ps, mean 100.8 ps
 
 The bank clock pin arrivals are estimates too, because the load of the bank's
 clock pin comes from its one typical view.
@@ -384,12 +391,14 @@ the sign-off limits hold them.
 These budgets assume the following outside the block:
 
 - Each delay counts from the mean clock arrival of the block's own registers
-  on that clock (497.0 ps for dec_clk and 176.6 ps for fab_clk at SS, 366.3
-  and 127.7 ps at TT, 292.5 and 100.8 ps at FF, run 024). The chip's
+  on that clock (481.1 ps for dec_clk and 176.9 ps for fab_clk at SS, 354.3
+  and 127.8 ps at TT, 283.3 and 100.8 ps at FF, run 027), through the
+  register nearest that mean, which the hand-off SDC names (Hand-off views).
+  The registers inside the tiles do not count. The chip's
   registers that face the cluster must be clocked at that time, or the
   difference comes out of the budget. Sign-off keeps every port register of
-  the block within 50 ps of the mean on dec_clk and 125 ps on fab_clk (27.0
-  and 13.0 ps at SS in run 024).
+  the block within 50 ps of the mean on dec_clk and 125 ps on fab_clk (23.6
+  and 13.2 ps at SS in run 029).
 - The minimum delay outside is 0 on every port. An input may change from the
   mean arrival on, and the block holds an output until then.
 - Every input, the clocks included, is driven as by a BUFx4_ASAP7_75t_R, and
@@ -436,7 +445,7 @@ Scan
 The block has full scan with 19 chains at its pins. Chain k runs from
 scan_in[k] to scan_out[k], and each chain holds one clock domain, so there is
 no lockup latch. The lengths and inversions below come from the trace of the
-routed netlist in our scan shift simulation (run 024).
+routed netlist in our scan shift simulation (run 027).
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +508,7 @@ Power
 
 Power is taken at the typical corner from the idle, quarter-load and peak
 workload runs of the bench on the routed netlist with its extracted
-parasitics (run 024). Standard-cell power leaves the banks out.
+parasitics (run 027). Standard-cell power leaves the banks out.
 
 .. list-table::
    :header-rows: 1
@@ -511,31 +520,34 @@ parasitics (run 024). Standard-cell power leaves the banks out.
      - Banks (estimate)
      - Total
    * - full (peak workload)
-     - 69.78 mW
+     - 69.44 mW
      - 60.06 mW
-     - 9.72 mW
+     - 9.38 mW
      - 5.65 mW
-     - 75.42 mW
+     - 75.09 mW
    * - quarter
-     - 22.90 mW (32.8%)
+     - 22.61 mW (32.6%)
      - 17.52 mW
-     - 5.38 mW
+     - 5.09 mW
      - 5.64 mW
-     - 28.54 mW
+     - 28.25 mW
    * - idle
-     - 3.89 mW (5.6%)
+     - 3.62 mW (5.2%)
      - 0.37 mW
-     - 3.52 mW
+     - 3.25 mW
      - 5.64 mW
-     - 9.53 mW
+     - 9.26 mW
 
 The percentages are of full load, against the specification's 40% and 15%.
+The split between tiles and top at quarter load and in idle comes from the
+per-instance power reports of run 029, which repeated the power runs on run
+027's files with the same totals.
 The banks' figures come from the fakeram7_64x256 Liberty, which charges the
 clock pin in every cycle, enabled or not, so they hardly change with load. The
 banks are enabled in 22.2% of the cycles at full load, 6.25% at quarter load
-and never in idle (run 024). For the IR budget the specification counts 5 mW
-for each bank instead. The sign-off power of the cluster is 81.96 mW (run
-024), with each tile at the 7.11 mW of its own workload and the banks'
+and never in idle (run 027). For the IR budget the specification counts 5 mW
+for each bank instead. The sign-off power of the cluster is 81.63 mW (run
+027), with each tile at the 7.11 mW of its own workload and the banks'
 share an estimate.
 
 The SRAM bank
@@ -552,14 +564,15 @@ Every figure that rests on the bank is an estimate:
 
 - Timing through the banks. The paths from the collectors into the banks and
   from the banks into the output stage, and the banks' clock pins, are timed
-  on the typical view with 10% derates each way at SS and FF. In run 024 the
-  worst setup slack of the sign-off (+13.4 ps at SS) is on such a path, from
-  the BIST into bank 0's write data.
+  on the typical view with 10% derates each way at SS and FF. The worst
+  setup slack through a bank is +50.6 ps at SS (run 029), from the BIST's
+  bist_active into bank 0's write data. The block's worst, +23.4 ps, is on
+  in_valid.
 - The banks' power, from their Liberty in the power runs (about 2.8 mW a
   bank) and at the specification's 5 mW a bank in the IR budget.
-- DRC and LVS. Sign-off's drc and lvs of run 024 passed with the bank as an
+- DRC and LVS. Sign-off's drc and lvs of run 027 passed with the bank as an
   empty cell, taken as its LEF pins. The DRC deck ran on 205 of the die's
-  1,025 windows, and 139,951 markers in 18 rule classes that stock blocks
+  1,025 windows, and 139,924 markers in 18 rule classes that stock blocks
   break too were not judged. The kit has no LVS deck, so the metal and vias
   were traced to the cells' pins and no device was extracted. The tiles were
   traced to their pins, and each tile is checked inside by its own sign-off.
@@ -577,11 +590,14 @@ Hand-off views
 ``make handoff`` writes the views below into ``build/handoff`` from the final
 files of both levels, and runs no stage of the flow. ``make handoff-check``
 reads them back in fresh sessions: the netlist linked against the views, every
-port against the LEF's and each Liberty file's pins, both SPEF files fully
-annotated, both SDC files read without a warning, and the GDS's tile and bank
-cells. ``make handoff-check-fault`` shows a damaged LEF, SPEF and SDC each
-failing for its own reason. In run 024 the views were written from that run's
-final databases, and both targets passed.
+port against the LEF's and each Liberty file's pins, the LEF's obstructions
+over the whole outline on M1 to M9, both SPEF files fully annotated, both SDC
+files read without a warning, and the GDS's tile and bank cells. ``make
+handoff-check-fault`` shows a damaged LEF (a pin removed, an obstruction
+2 um short), SPEF and SDC each failing for its own reason. The views were
+written again from run 027's final databases at commit ec0b457, which
+widened the obstructions, and both targets passed. The Liberty views came
+out byte for byte as in run 027's hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -596,8 +612,8 @@ final databases, and both targets passed.
      - ``ldpc_cluster.gds``, ``ldpc_tile.gds``
    * - abstract
      - outline (408.186 x 244.62 um, CLASS BLOCK), the 395 signal pins, VDD
-       and VSS as pins on their 40 M9 straps each, obstructions on M1 to M9,
-       as LEF
+       and VSS as pins on their 40 M9 straps each, obstructions over the die
+       on M1 to M9, as LEF
      - ``ldpc_cluster.lef``
    * - timing
      - Liberty of the functional mode at SS, TT and FF, with the clock tree
@@ -696,12 +712,11 @@ What the chip supplies
 Open items
 ==========
 
-- Our flat timing across the hierarchy fails setup at SS by 4.8 ps on one
-  input port path, in_valid into u_input_stage.count[1] (run 027). The flat
-  session counts the port budgets from the mean of every register, the
-  tiles' included; with the tiles as hardened blocks, as in sign-off's
-  session, the constraints' helper leaves them out, and sign-off passes
-  setup at SS with +23.4 ps. Flat hold at FF and sign-off agree (+8.2 ps).
+- Our flat timing across the hierarchy counts the port budgets from the
+  registers that the constraints pick with the tiles as hardened blocks, as
+  the hand-off SDC does, but on our own extraction. At SS its dec_clk register
+  and sign-off's lie 0.5 ps apart (run 029). Flat hold at FF and sign-off
+  agree (+8.2 ps).
 - None of the hand-off views has been read by a chip flow. The Liberty arcs
   have not been compared with flat timing of the netlists and their SPEF, and
   no Liberty file of the shift mode is written.

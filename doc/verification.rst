@@ -406,12 +406,15 @@ Not tested, and known weaknesses
 - Scan and shift mode are not exercised, and only +period_ns=1 is run.
 - The tile's busy port is seen only through the top's clock gating. The tile
   testbench checks it at the port.
-- The gating itself is not checked. A tile clock left running in idle
-  changes no port, and the bench may not look at the tiles' clock ports
-  (surviving mutant 11).
+- The gating itself is not checked by this bench. A tile clock left running
+  in idle changes no port, and the bench may not look at the tiles' clock
+  ports (surviving mutant 11). Our own ``make gls-clocks`` checks it on the
+  netlist and catches the mutant on the RTL.
 - The settle wait of the crossings' hold registers after a reset of their
-  own side is not checked, since zero-delay simulation cannot show a copy
-  that meets a change (surviving mutant 108).
+  own side is not checked by this bench, since zero-delay simulation shows
+  no port change when a copy meets a change (surviving mutant 108). Our own
+  ``make gls-handshake`` watches the hold registers on the RTL and catches
+  the mutant.
 
 Tile testbench
 ==============

@@ -331,3 +331,36 @@ review or a failing test, named in its commit.
      - \-
      - \-
      - 028_release_1_0.rst
+   * - 029
+     - fad64e8, brought forward to 95c464c before the own checks
+     - both
+     - make signoff again on run 027's build (no layout stage redone): flat timing counts the port budgets from the registers picked with the tiles as hardened blocks; every step passed, flat setup at SS +9.8 ps (inside the tiles), flat hold at FF +8.2 ps; probe of the flow's reference registers (cluster 10.7 ps after the mean with wires at SS)
+     - +23.4
+     - 0
+     - +8.2
+     - \-
+     - \-
+     - \-
+     - 029_flat_reference_registers.rst
+   * - 030
+     - da9d123, brought forward to 1c4667b before the own simulations
+     - both
+     - make signoff again on run 027's build with the tile clock, handshake and cell model checks in the own simulations; 8 of 9 steps passed, the fault cases failed on a file left by run 029 in a new case's folder and passed after 88c9e8a
+     - +23.4
+     - 0
+     - +8.2
+     - \-
+     - \-
+     - \-
+     - 030_make_signoff_final_checks.rst
+   * - 031
+     - run 027's files, at 1c4667b
+     - both
+     - sign-off with --release on run 027's files: SIGNOFF PASS at both levels
+     - +23.4
+     - 0
+     - +8.2
+     - \-
+     - \-
+     - \-
+     - 031_release_1_1.rst

@@ -20,8 +20,13 @@ rows around the spine, with the banks at its east end.*
 Every figure comes from run 027, one pass of `make signoff` from a clean
 checkout (its stages ran the files of commit 32aaaeb; the flow of 154fe5e
 and later writes the same views byte for byte), unless its row names another
-run. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup
-and 8 ps hold uncertainty. Figures marked *estimate* rest on the SRAM bank,
+run. Run 030 ran `make signoff` again in the same build at commit 1c4667b,
+with our own checks and simulations as they now stand: no layout stage was
+redone, the sign-off figures were the same, and every step passed but the
+fault cases of our checks, whose new case found a file of run 029 in its
+folder. That step passed at 88c9e8a, which empties the folder first. Timing is at
+SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 8 ps hold
+uncertainty. Figures marked *estimate* rest on the SRAM bank,
 which has no layout and only a typical timing view in the kit.
 
 | Target | Specification | Measured | Run |
@@ -33,8 +38,8 @@ which has no layout and only a typical timing view in the kit.
 | tile cells | about 25,000 | 31,892 synthesized | 027 |
 | top cells | about 12,000 | 13,107 synthesized | 027 |
 | throughput | at least 56.8 values a cycle | 56.89 | 027 (bench) |
-| skew in a tile | 80 ps | 53.3 ps at SS, 44.5 ps at TT, 39.4 ps at FF (own check, flat, in the routed cluster) | 027 |
-| skew across the cluster | 100 ps | 89.4 ps at SS, 69.2 ps at TT, 62.2 ps at FF over the flat arrivals of all 24,916 registers (own check) | 027 |
+| skew in a tile | 80 ps | 53.3 ps at SS, 44.5 ps at TT, 39.4 ps at FF (own check, flat, in the routed cluster) | 030 |
+| skew across the cluster | 100 ps | 89.4 ps at SS, 69.2 ps at TT, 62.2 ps at FF over the flat arrivals of all 24,914 registers (own check) | 030 |
 | idle power | at most 15% of full load | 3.62 of 69.44 mW standard-cell power (5.2%), routed netlist and parasitics | 027 |
 | quarter-load power | at most 40% of full load | 22.61 mW (32.6%) | 027 |
 | SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 027 |
@@ -50,16 +55,14 @@ which has no layout and only a typical timing view in the kit.
 
 Both levels are built from a clean checkout in one pass of `make signoff`
 (run 027), and both are signed off: `signoff run` gives SIGNOFF PASS for
-`ldpc_tile` and for `ldpc_cluster`, with `--release` as well (run 028), and
-`signoff/pending` is empty. Every netlist simulation of `make signoff`
-passes, and every own check but one: flat setup at SS reads -4.8 ps on one
-port path, from in_valid into u_input_stage.count[1]. Our flat session counts
-the port budgets from the mean clock arrival of all 24,916 registers, the
-tiles' included (its reference register, in u_tile3, at 542.5 ps), while
-with the tiles as hardened blocks, as in sign-off's session, the
-constraints' helper leaves them out of the mean; sign-off reads +23.4 ps at
-worst. RTL is frozen at commit 1ab7996: later RTL changes need a reason from
-a report, a review or a failing test.
+`ldpc_tile` and for `ldpc_cluster`, with `--release` as well (runs 028 and
+031), and `signoff/pending` is empty. Run 030 repeated `make signoff` on run
+027's build at commit 1c4667b: both sign-off runs, every netlist simulation
+and every own check passed. Its ninth step, the fault cases of our checks,
+failed on a register file that run 029 had left in the folder of a new case;
+with the folder emptied first (88c9e8a) it passed in the same build. RTL is
+frozen at commit 1ab7996: later RTL changes need a reason from a report, a
+review or a failing test.
 
 Closed:
 
@@ -68,39 +71,48 @@ Closed:
   router could not reach from their old wiring (`doc/flow.rst`, ECO
   routing; run 023 found the cause in the router). The hold stage repairs
   slew on the routed wires.
-- Hold between the tiles and the top: the tile's fast view now gives each
+- Flat timing across the hierarchy passes at SS and FF in both modes (run
+  030). Our flat session now counts the port budgets from the registers that
+  the constraints pick with the tiles as hardened blocks, as sign-off and
+  the hand-off SDC do. In run 027 it took the mean over every register inside
+  the tiles too and failed setup at SS by 4.8 ps on in_valid (run 029
+  record). Flat setup at SS is now +9.8 ps, on the tile's own worst path, and
+  flat hold at FF +8.2 ps, sign-off's figure.
+- Hold between the tiles and the top: the tile's fast view gives each
   output's earliest clock-to-output, where `write_timing_model` wrote the
   latest (4.8 to 8.5 ps later), and our flat timing check joins the
-  parasitics of the nets across each tile's edge, which it had left apart
-  (run 026). Flat hold at FF and sign-off's hold at FF now agree (+8.2 ps,
-  run 027), where run 024 read -5.9 and +7.7 ps.
+  parasitics of the nets across each tile's edge (run 026).
 - The clock tree stage removes the buffers that its gate moves leave without
   a load (32 on this placement; run 024 had 34 such buffers).
 - Function: all twelve cluster bench runs and the nine tile bench runs pass,
   with coverage (cluster 99.6% of lines and 99.1% of branches, tile 98.4%
   and 97.9%) and mutants (cluster 29 of 30 and 19 of 20, tile 30 of 30 and
-  20 of 20) in CI. The cluster's two survivors are explained in
-  `doc/verification.rst`.
+  20 of 20) in CI. The cluster's two survivors, which no port shows, are
+  each caught by a check of our own: the tile clocks in idle
+  (`make gls-clocks`) and the handshake check on the RTL
+  (`make gls-handshake`, also in CI), each with that mutant as its fault
+  case (`doc/verification.rst`).
 - Hand-off: `make handoff` writes the views that integration takes, and
   `make handoff-check` reads them back (`doc/integration.rst`); both pass
-  on run 027's files.
+  on run 027's files. The abstract now obstructs M1 to M9 over the whole
+  die, where the tool stopped 1.057 um short of the north edge.
 
 Open, and known weaknesses:
 
-- Flat setup at SS: -4.8 ps on in_valid into u_input_stage.count[1]
-  (own check, run 027), against the mean of every register of the cluster
-  (above). The flow repaired this path against its own reference register
-  (below). Which registers the port budgets of a hierarchical block
-  count from is not settled between our check and sign-off.
 - The SRAM bank (fakeram7_64x256) has no layout and only a typical timing
   view in the kit. The GDS holds an empty cell for it, so the cluster's DRC
   and LVS, its timing through the banks and the banks' power are estimates
   (`doc/integration.rst`, The SRAM bank).
 - Each stage reads the SDC before its parasitics, so the port budgets'
-  reference register is picked without wires (`u_mbist.pending`): 15 ps
-  after the mean with the routed parasitics of run 024, about 70 ps with
-  run 027's global-route estimates. The flow repairs the ports against it;
-  sign-off passes on its own pick (`doc/flow.rst`, Open items).
+  reference register is picked without wires. On run 027's routed
+  databases the cluster's registers sat 10.7 ps (dec_clk) and 7.3 ps
+  (fab_clk) after the mean with wires at SS, the tile's 0.6 ps (2.1 ps at
+  FF; run 029 probe), and with the global route's estimates about 70 ps. The flow
+  repairs the cluster's ports against them; sign-off passes on its own pick.
+  Reading the SDC after the parasitics needs a new build of both levels
+  (`doc/flow.rst`, Open items).
+- The flat session's reference registers come from our extraction and can
+  differ from sign-off's, 0.5 ps apart at SS in the flat arrivals (run 029).
 - The clone of run 027 was brought forward twice during the tile's detailed
   route, to commits that changed only checks, documents and the fast view's
   script before it first ran (`runs/027_clean_make_signoff.rst`).
@@ -108,16 +120,18 @@ Open, and known weaknesses:
 - The fast views give the earliest clock-to-output for setup at FF too,
   up to 8.5 ps optimistic there, where setup has over 150 ps of slack.
 - The top's power activity comes from a replay in Icarus with the tile as
-  its RTL, tied to the Verilator run at the ports only; the netlist
-  simulations use our own models of the kit's flops and clock gates.
-- Two cluster mutants survive, with reasons in `doc/verification.rst`.
+  its RTL, tied to the Verilator run at the ports only. The netlist
+  simulations use our own models of the kit's flops and clock gates, which
+  are compared with the kit's cell by cell in zero delay, not in a netlist.
+- The two cluster mutants that survive the bench are caught by our own
+  checks only, not by the sign-off command's mutant run, whose bench may
+  not reach inside the design.
 - The tree builder's dummy loads stand in the netlist, as in every block it
   builds.
 - `write_timing_model` leaves a tile's own insertion delay out of the
   clock tree paths, so `make handoff` measures them in the same session and
-  writes them over the tool's values. The abstract leaves a 1.057 um strip
-  along the north edge unobstructed, where the block has no shape. No chip
-  flow has read the hand-off views.
+  writes them over the tool's values. No chip flow has read the hand-off
+  views.
 - In shift mode OpenSTA passes no rising edge through a clock gate whose
   test enable is held at 1, so the shift SDC's reference register is chosen
   among the 61 top registers that it times; sign-off times them all.
@@ -134,10 +148,17 @@ the cluster's GDS with the tiles merged (`make handoff`, read back by `make
 handoff-check`), the power ratios measured on the routed cluster with
 activity from the idle, quarter-load and full-load runs (5.2% and 32.6%,
 `make gls-power`), and the BIST and SRAM-enable simulations passing on the
-final netlist (`make gls-sram`). Its known weaknesses are those listed under
-Status, first among them flat setup at SS (-4.8 ps on one port path, against
-the mean of every register of the cluster), the bank's missing layout and
-views, and the port budgets' reference register in the flow.
+final netlist (`make gls-sram`). At release 1.0 our flat timing check still
+failed setup at SS by 4.8 ps on one port path (closed since, above).
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. The design and the layout are
+those of release 1.0 (run 027's files). It adds the flat check's reference
+registers, the cell model, tile clock and handshake checks, and the
+hand-off abstract obstructed over the whole die. Run 030 ran `make signoff`
+on it (the fault cases of our checks passing after 88c9e8a), and run 031
+signs it off with `--release` at both levels.
 
 ## Checks of our own
 
@@ -150,22 +171,26 @@ fail once on a bad input through its fault target.
 | four-state control outputs after reset | `make xcheck` | `make xcheck-fault` (in_ready's reset removed) |
 | floorplan and scan targets of the placed tile | `make check-floorplan` | `make check-floorplan-fault` (pins moved north) |
 | flow stage checks (unconstrained endpoint, unmatched constraint, illegal macro, open supply) | `make tile-place` | cases recorded in `doc/flow.rst` |
-| flat timing across the hierarchy (sta, both netlists, SPEF by -path, nets across the tile edges joined into one network) | `make own-flat-timing` | `make own-flat-timing-fault` (a tile without SPEF fails on parasitics and on loads its driver's network does not reach) |
+| flat timing across the hierarchy (sta, both netlists, SPEF by -path, nets across the tile edges joined into one network, port budgets from the registers picked with the tiles as hardened blocks) | `make own-flat-timing` | `make own-flat-timing-fault` (a tile without SPEF fails on parasitics and on loads its driver's network does not reach; a missing tile view and an unknown register fail the register pick) |
 | skew in each tile and across the cluster, at SS, TT and FF | `make own-skew` | `make own-skew-fault` (a delay cell in a tile's clock tree; two corners missing) |
 | SLVT share per level and for the cluster | `make own-slvt` | `make own-slvt-fault` (an all-SLVT tile) |
 | layout targets of the routed levels | `make own-layout` | `make own-layout-fault` (a tile moved 20 um, a wire on M7) |
 | static drop of tile and top at 1.25 x peak power | `make own-ir` | `make own-ir-fault` (ten times the power) |
+| our flop and clock gate models against the kit's, cell by cell | `make gls-models` | `make gls-models-fault` (a scan mux removed, a latch left open) |
 | scan shift through every chain | `make gls-scan-tile gls-scan-cluster` | `make gls-scan-fault` (SE and SI cut in a copy) |
 | SRAM enables and BIST on the netlist | `make gls-sram` | `make gls-sram-fault` (a bank enable tied high) |
+| no tile clock edge in idle, on the netlist | `make gls-clocks` | `make gls-clocks-fault` (tile 5's gate enable tied high; the RTL with load_hold bit 0 of tile 5 held at 1) |
+| no handshake copy within 1 ns of a change of its word, on the RTL | `make gls-handshake` | `make gls-handshake-fault` (the status crossing's settle time removed) |
 | power ratios of idle and quarter load, with the share of pins annotated | `make gls-power` | `make gls-power-fault` (scaled idle activity, seven tiles cut from the quarter run) |
 | replay of the power runs in Icarus for the top's activity | `make gls-activity` | `make gls-replay-fault` (a flipped output, a late window, a net missing from the dump) |
-| read-back of the hand-off views (link, pins, SPEF annotation, SDC objects) | `make handoff-check` | `make handoff-check-fault` (a pin, a SPEF net, an SDC port) |
+| read-back of the hand-off views (link, pins, obstructions, SPEF annotation, SDC objects) | `make handoff-check` | `make handoff-check-fault` (a pin, an obstruction 2 um short, a SPEF net, an SDC port) |
 
 `make own-checks`, `make own-checks-fault` and `make own-sims` run the
 layout, timing and simulation groups. The netlist simulations use our own
 models of the kit's flops and clock gates (`tests/gls/asap7_sequential.v`),
 because Verilator evaluates the kit's sequential models as blocking
-assignments. The constraints set no clock-path slew limit, so no clock-path
+assignments; `make gls-models` compares them with the kit's models in
+Icarus. The constraints set no clock-path slew limit, so no clock-path
 slew check applies.
 
 ## Using it
