@@ -307,13 +307,12 @@ together.
 Results
 =======
 
-The figures below come from ``make -k own-sims`` at 8 threads in run 024,
-the clean rebuild, on the tile's routed netlist (``final.v`` SHA-256
-07524cec..., the same as in runs 012, 016 and 020) and the routed cluster of
-run 024 (``final.odb`` SHA-256 05d37dcd..., with its ``final.spef``). The
-scan, bench and SRAM rows read the same as on the clusters of runs 013, 017,
-019 and 022. On the cluster of run 022 the standard cells drew 3.953, 22.941
-and 69.772 mW (5.7% and 32.9%).
+The figures below come from ``make -k own-sims`` at 8 threads in run 030
+(71 minutes, beside other runs), on the tile's routed netlist (``final.v``,
+the same as in runs 012 to 027) and the routed cluster of run 027 with its
+``final.spef``. The scan, bench and SRAM rows read the same as in runs 024
+and 027. In run 024 the standard cells drew 3.891, 22.901 and 69.777 mW
+(5.6% and 32.8%).
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +320,10 @@ and 69.772 mW (5.7% and 32.9%).
 
    * - Run
      - Result
+   * - cell models
+     - PASS: all 13 models equal to the kit's at 79,988 samples each. The
+       fault case fails SDFHx2 (10,132 samples differ) and ICGx3 (9,389)
+       and no other cell.
    * - scan, tile
      - PASS from both starts. Chain 0 has 1,311 flops and inverts, chain 1 has
        1,310 and does not. 513 and 514 bits compared.
@@ -335,30 +338,41 @@ and 69.772 mW (5.7% and 32.9%).
      - BENCH PASS in all four runs. Idle: no enable of either bank in 600
        cycles. Quarter: 48 enabled cycles of 768 in each bank (6.25%).
        Workload: 256 of 1,152 in each bank (22.2%). BIST: 31,584 accesses
-       of each bank. Runs of 1.7, 0.1, 0.2 and 0.3 s (BIST, idle, quarter,
+       of each bank. Runs of 2.2, 0.2, 0.3 and 0.4 s (BIST, idle, quarter,
        workload).
    * - SRAM fault case
      - Bank 0 enabled in every idle cycle, bank 1 in none. The target passes.
    * - replays
      - REPLAY PASS in all three runs: the outputs matched at all 600, 768
        and 1,152 dec_clk edges of the idle, quarter and workload windows
-       (3.9, 7.4 and 32.5 s in Icarus). scan_out differed at every
+       (6.3, 10.5 and 29.7 s in Icarus). scan_out differed at every
        edge, since the tile's RTL ties its scan_out low (see Power ratios).
        In the conversion, no bit of the idle dump was ever unknown. Of the
-       top's 19,935 net bits, 456 in the quarter dump and 136 in the
-       workload dump had some unknown time. The conversion wrote 62,907 pin
-       records of 18,973 cells and 395 port bits.
+       top's 19,759 net bits, 488 in the quarter dump and 141 in the
+       workload dump had some unknown time. The conversion wrote 62,555 pin
+       records of 18,797 cells and 395 port bits.
+   * - tile clocks in idle
+     - PASS: no edge at any tile's clock port in the 600 ns idle window, 64
+       to 66 at each before it. The fault case fails u_tile5 alone, with 600
+       edges, for the gate enable tied high in the netlist and for the RTL
+       with load_hold bit 0 of tile 5 held at 1; the unchanged RTL passes.
+   * - handshakes (RTL)
+     - PASS: 1,672, 1,585 to 1,591 and 473 to 474 copies in each crossing in
+       the reset runs with seeds 4 and 5 and the configuration run, none
+       within 1 ns of a change of the hold register. The fault case fails
+       the status crossing alone, with 7 and 11 such copies in the two reset
+       runs, the first 0.22 ns after a change.
    * - power ratios
-     - PASS. Standard cells draw 69.777 mW at full load, 22.901 mW at
-       quarter load (32.8%, at most 40%) and 3.891 mW idle (5.6%, at most
+     - PASS. Standard cells draw 69.443 mW at full load, 22.606 mW at
+       quarter load (32.6%, at most 40%) and 3.618 mW idle (5.2%, at most
        15%), SRAMs 5.65 mW (an estimate, see Not covered). 418 of
-       1,055,152 pins (0.04%) have no activity from a run, as many as the
+       1,054,800 pins (0.04%) have no activity from a run, as many as the
        top has clock tree dummy loads (``clkload*``), whose outputs drive no
        net. The eight tiles draw 60.06, 17.52 and 0.37 mW of these, the
-       top 9.72, 5.38 and 3.52 mW.
+       top 9.38, 5.09 and 3.25 mW.
    * - power fault case
      - The workload's activity at half its toggle counts, given as idle,
-       fails the idle ratio (51.5%), and the quarter run cut to one tile
+       fails the idle ratio (51.3%), and the quarter run cut to one tile
        fails its annotation (88.25% of pins unannotated). The target passes.
    * - replay fault cases
      - The flipped out_valid fails the replay at its edge alone (679,500
@@ -391,7 +405,7 @@ Not covered
 - Flops start random in Verilator and unknown in Icarus. A flop of the top
   that holds its power-up value through a window has a level in the one
   run and an unknown in the other; the quarter replay had some unknown
-  time on 456 of the top's net bits (Results).
+  time on 488 of the top's net bits (Results).
 - The SRAMs take the bench's model, so BIST passes against that model and
   no other, since the kit has no layout or silicon data for the bank.
 - SRAM power is an estimate. It comes from the fakeram7_64x256 Liberty, a
