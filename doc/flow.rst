@@ -1273,10 +1273,11 @@ Open items
   every stage from global route on, so both levels would need a new build,
   and has not been done. Sign-off picks its own register and passes.
 - The tiles are lined up with the top at SS only. Our flat check reads
-  53.0 ps across the cluster at FF (run 024).
-- The skew across the cluster (83.5 ps at SS in our flat check, run 024) runs
-  from the earliest tile registers to a few top registers, bank 0's result
-  row bus registers and tile_clock_enable[7].
+  62.2 ps across the cluster at FF (run 030).
+- The skew across the cluster (89.4 ps at SS in our flat check, run 030) runs
+  between two groups of top registers, from the ld_data broadcast row of
+  ``u_dispatch`` (453.1 ps) to bank 0's result row bus registers
+  (542.6 ps). The tile registers lie between them (474.3 to 533.2 ps).
 - The ld_data broadcast runs from one register row at the west edge to all
   eight tiles, up to about 350 um through an inverter and six buffers
   (run 004). Registers for the east columns would shorten it, but they need
