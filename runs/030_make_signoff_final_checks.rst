@@ -84,4 +84,7 @@ CI
 
 A dry run of ``.ci/run`` on a clean clone of 1c4667b, with an empty HOME and
 ``THREADS=4``, beside this run, passed 16 of 16 steps, among them the cell
-model and handshake checks with their fault cases.
+model and handshake checks with their fault cases. A second dry run on a
+clean clone of 62f15ac, the commit of these records, with ``THREADS=8``
+passed 16 of 16 too (25 minutes). The commits after it change documents
+only.
