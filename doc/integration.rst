@@ -127,7 +127,8 @@ abstract LEF names the M9 straps as VDD and VSS pins (Hand-off views).
      - 86
      - south
      - M5, M7
-     - x = 199.164 to 209.004 um, in the channel between u_tile3 and u_tile5
+     - centres x = 200.652 to 207.184 um, in the channel between u_tile3 and
+       u_tile5. The south pins together span x = 199.164 to 209.004 um.
    * - clocks and resets
      - dec_clk, fab_clk, dec_rst_n, fab_rst_n
      - 4
@@ -691,8 +692,7 @@ nearest the mean arrival of its clock at SS, TT and FF together:
      - ``u_ahb_regs.seed[7]$_SDFF_PN0_/CLK``, within 0.2 ps
    * - shift
      - ``tile_clock_enable[5]$_SDFF_PP1_/CLK``, within 6.7 ps
-     - ``u_status_crossing.dest_fresh$_SDFFE_PN0P_/CLK``, within 0.0 ps at
-       SS
+     - ``u_status_crossing.dest_fresh$_SDFFE_PN0P_/CLK``, within 0.0 ps
 
 What the chip supplies
 ======================
