@@ -66,8 +66,9 @@ Layers and blockages
        supply pins are their M6 straps.
    * - M7
      - the top's signals, the only signal layer over the tiles (1,304 um of
-       wire), and vertical VDD and VSS straps, 0.544 um wide, 5 um apart,
-       10 um pitch for each rail
+       wire in the whole block, sign-off's wire length of run 029), and
+       vertical VDD and VSS straps, 0.544 um wide, 5 um apart, 10 um pitch
+       for each rail
    * - M8
      - horizontal VDD and VSS straps, 1.6 um wide, 5 um apart, 10 um pitch
        for each rail, supply only
