@@ -63,6 +63,7 @@ xcheck-fault:
 -include flow/tile.mk
 -include flow/cluster.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 
 # OWN CHECKS AND SIMULATIONS
 # What the sign-off command does not measure, each with a -fault target.

@@ -140,3 +140,56 @@ specification now settles each one.
      - Every frame restarts the LFSRs from its seed and tile in cycle 0, and
        they step once in each update cycle only.
      - test=tiles (frame 8 repeats frame 0 on tile 0), test=random
+
+ECO 1 review
+============
+
+The plan of ECO 1 (ITERATION_COUNT, after release 1.1) was reviewed once, from
+the requirements and the plan. The plan was fixed for each finding before the
+patch and the ECO scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clock gate of its own on a tree leaf puts a gate and a buffer stage,
+       about 67 ps at SS, behind that leaf. Behind the out_* port registers'
+       leaf (up to 504.7 ps) the new registers land near 572 ps, behind the
+       result rows' leaf (542.6 ps) near 610 ps, both outside the window of
+       442.6 to 553.1 ps that 100 ps of skew allows. Behind the flag gate, a
+       frame whose last beat moves with nothing queued is not counted,
+       because that gate is closed then.
+     - serious
+     - The counter shares the frame count's gate, whose enable (frame
+       released, or reset) is exactly its own. The new registers hang on the
+       same leaf nets as the frame count, hold and copy registers of the same
+       bit, and hold is repaired at every endpoint on the extracted wires.
+     - Own skew check at SS, TT and FF on the ECO'd cluster; test=idle and
+       test=quarter (isolated frames, exact counts after each)
+   * - E2
+     - At the peak rate ITERATION_COUNT wraps every 1.29 s against 17.2 s
+       for FRAME_COUNT. Reads 2.0 s apart with every frame at the cap give a
+       mean of 5.34 in place of 15, and a dec_rst_n between the reads gives
+       about 1.
+     - moderate
+     - The interface specification limits the two reads of a mean to less
+       than 1.28 s apart and states that an interval holding a dec_rst_n
+       gives no mean. No reset count is added, since firmware issues the
+       resets.
+     - Wrap bench (count started near 2^32 through the bench); test=resets
+       (dec_rst_n in mid-traffic, counts restart at 0)
+   * - E3
+     - The finish stage fills every gap with filler, so an ECO that moves and
+       removes nothing cannot legalize about 300 new cells, and new cells
+       without a global connect fail the grid check and LVS.
+     - moderate
+     - The ECO takes the filler out, legalizes the new cells with every
+       released cell locked, fills again and connects every supply pin.
+     - Sign-off of the ECO configuration: frozen (placement, pins, pin order,
+       outline, ports), grid, drc and lvs
