@@ -1408,3 +1408,78 @@ outside the repository (eight tile abstracts, two banks and four cells). Four
 cells placed in a channel broke the keep-outs, and with the south tiles at R0
 and both banks facing east the check also failed on those two targets. The
 cluster's kept fault case is that of ``own-layout`` (a tile moved 20 um).
+
+ECO 1 on the released cluster
+=============================
+
+ECO 1 adds ITERATION_COUNT (interface specification, Register bus) to the
+released cluster without a new build of it. The frozen sources stay as they
+are, so ``make signoff`` still builds release 1.1. ``eco/iteration_count.patch``
+holds the change to the interface specification, the RTL, the reference model
+and the bench, and ``flow/eco1.mk`` applies it to a copy in ``build/eco1/src``.
+``make eco`` runs these stages on the final database of ``make signoff``
+(building it first where it is missing), each saving a database in
+``build/eco1/ldpc_cluster``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Stage
+     - Script
+     - Work
+   * - synthesis
+     - ``flow/cluster.mk``
+     - the patched copy through the cluster's own synthesis
+       (``build/eco1/synth.v``), the reference of equivalence
+   * - edit
+     - ``flow/eco1/edits.py``, ``flow/eco1/edit.tcl``
+     - the new cells, supply connections, placement among locked released
+       cells, scan, repair of the new nets
+   * - route
+     - ``flow/eco1/route.tcl``
+     - the changed and new nets routed again, extraction
+   * - hold
+     - ``flow/eco1/hold.tcl``
+     - hold and slew on the extracted wires, and the changes routed
+   * - finish
+     - ``flow/eco1/finish.tcl``
+     - fill, outputs, extraction, GDS and picture
+
+Every ECO stage reads its database and parasitics first and the constraints
+after them (``flow/eco1/load.tcl``), so that the port budgets count from the
+register that sign-off picks on the extracted wires.
+
+The new registers are the patched synthesis's registers that the released
+netlist lacks: 32 counter registers, 32 hold registers of the status
+crossing and 32 copy registers. Their fan-in logic is copied from the patched
+synthesis up to registers, ports and constants, which are found in the
+released database by name, and synthesis buffers are left out. The decode of
+0x2C and its read data are written by hand as gates in front of the three
+phase registers and the 32 read data output buffers, because copying those
+cones from the patched synthesis would leave the released decode and read
+multiplexer in place without loads. The polarity of each register that these
+gates read is taken from its data input under reset, since the scan flops
+have QN only. Each new register is clocked from the leaf net of the released
+register of the same bit (frame count, hold or copy bit k), so no gate stage
+enters the tree (design review E1), and the other new cells start at the
+mean of the new cells they join.
+
+Released cells are locked while the new cells are legalized, and released
+nets are not touched by repair. Filler comes out in the edit stage and goes
+back in the finish stage, so gaps that no new cell took get the same filler.
+The 64 new dec_clk registers end chains 16 and 17 and the 32 fab_clk
+registers end chain 18, each group on the chain whose last register is
+nearest, after the buffers that led to the chain's output buffer.
+
+Global routing follows only the connections made after its incremental
+start, so the edit stage opens that window before its first edit and closes
+it with the global route of the changed nets, as the cluster's own ECO
+does. The route stage then runs the detailed router alone. Two first tries
+ran the edits in one session and the global route in the next. In the
+first, the scan stitch also joined each group to the chain's last register
+itself, which left the buffers that led to three chains' output buffers
+without loads, and the router stopped on their outputs (DRT-0222, a pin
+that no guide visits). In the second, with the groups after those buffers,
+the router converged to no markers but left the new nets unrouted, since
+they had no guides.

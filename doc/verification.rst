@@ -748,3 +748,88 @@ Weaknesses
   request, within a transfer, or for two cycles.
 - Resets are at least 4 cycles long, the cluster's minimum.
 - Only +period_ns=1 is run, and scan is not exercised.
+
+ECO 1: ITERATION_COUNT
+======================
+
+The patch of ECO 1 (``eco/iteration_count.patch``) changes the cluster bench
+and the reference model together with the RTL. The bench was written from the
+interface specification's text for the register, not from the RTL change.
+It still has twelve runs, the most that sign-off allows, so the new checks
+sit in existing runs:
+
+- The count history holds ITERATION_COUNT beside FRAME_COUNT and FAIL_COUNT,
+  built from the model's status of each released frame. Every read of it in
+  the registers, resets and random runs must be a value that the history held
+  within 20 ns, and back-to-back reads in the order FRAME, ITERATION, FAIL,
+  ITERATION, FRAME must match history points that never go back in time.
+- After every drain all three counts equal the model exactly (quarter,
+  workload, random, registers, config, tiles and the reset recovery).
+- Isolated frames: 12 frames, each sent alone with nothing behind its last
+  beat, in the idle run after its power window, with an exact read after
+  each. All 64 quarter-load frames are isolated as well (design review E1).
+- dec_rst_n alone while frames leave (6 trials in each resets run) and
+  fab_rst_n alone (4 trials), each with back-to-back count reads from the
+  first fab_clk cycle after the release, under the specification's rule for
+  the first read after each reset.
+- The register map: 0x2C reads 0 after reset, a write to it gets OKAY and
+  changes nothing, and 0x30 and above, unaligned and narrow accesses get
+  ERROR.
+- An interval holding dec_rst_n: the counts after it equal the frames since
+  the reset alone.
+
+The main bench cannot reach 2^32, so a wrap bench of our own
+(``tests/iteration_wrap/`` in the patched copy, Icarus) starts the counter
+near 2^32 by a force and release on the RTL register before any traffic,
+then checks every one of 78 reads across the wrap against the model and the
+mean of two exact reads across it (295 updates over 64 frames). It reaches
+inside the design, so it is no sign-off bench; ``make eco-bench`` runs it and
+CI runs it on every landing (design review E2).
+
+Each new check was seen to fail on a copy of the patched RTL with one fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Fault
+     - Runs that fail
+     - First failure
+   * - counter adds 1 per frame
+     - all 12
+     - "ITERATION_COUNT reads 4, which it never held in the 20 ns before
+       the read" (random, seed 1)
+   * - counter without its reset
+     - resets (seeds 4 and 5), bist
+     - "the released frames took 0" after dec_rst_n
+   * - counter behind the output flag gate (E1)
+     - all 12
+     - "isolated frames, frame 8: ITERATION_COUNT reads 105, the released
+       frames took 135" (idle)
+   * - saturating counter
+     - none of the twelve; the wrap bench fails
+     - "ITERATION_COUNT reads ffffffff, the model held no such value"
+   * - fabric copy from the previous handshake copy
+     - random (3 seeds), resets (2 seeds), registers
+     - "the counts do not come from one dec_clk edge for each copy"
+   * - fabric copy not cleared by fab_rst_n
+     - resets (seeds 4 and 5)
+     - first read after fab_rst_n "never held in the 20 ns before the read"
+   * - counter resets to 7
+     - all 12
+     - "register 02c reads 00000007, expected 00000000"
+   * - 0x30 mapped, 0x2C unmapped, or a write to 0x2C answered with ERROR
+     - registers (all 12 for 0x2C unmapped)
+     - the response check of that address
+
+``make eco-bench-fault`` repeats the saturating case on every landing. The
+other faults were applied by hand to copies once and are not kept as
+targets. No fault was made in which a write to 0x2C stores its data, so that
+part of the register map check has not been seen to fail.
+
+On the patched copy, the sign-off command's mutant run caught 29 of 30 drawn
+mutants and 19 of 20 in control logic, with the two survivors of release 1.1
+(load_hold bit 15 stuck at 1, the status crossing's source_settled stuck at
+1), which our own gls-clocks and gls-handshake checks catch. No mutant was
+drawn in the new counter logic, so the fault cases above stand in for it.
+Coverage reached 99.65% of lines and 99.13% of branches.

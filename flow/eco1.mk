@@ -56,7 +56,8 @@ ECO1_COMMON := $(CLUSTER_ROUTE_COMMON) flow/eco1/load.tcl
 
 # EDIT
 # The new cells from the patched synthesis and the hand-written read path,
-# scan, placement among the locked released cells, and repair.
+# scan, placement among the locked released cells, repair, and the global
+# route of the changed nets.
 eco-edit: $(ECO1_CLUSTER)/1_edit.odb
 
 $(ECO1_CLUSTER)/edits.tcl: $(call eco1_stamps,$(ECO1)/synth.v $(ECO1_RELEASED)/final.v flow/eco1/edits.py)
@@ -64,16 +65,14 @@ $(ECO1_CLUSTER)/edits.tcl: $(call eco1_stamps,$(ECO1)/synth.v $(ECO1_RELEASED)/f
 	  --liberty $(CLUSTER_PLATFORM)/lib/NLDM --out $@
 
 $(ECO1_CLUSTER)/1_edit.odb: $(call eco1_stamps,$(ECO1_RELEASED)/final.odb $(ECO1_RELEASED)/final.spef \
-    $(ECO1_CLUSTER)/edits.tcl flow/eco1/edit.tcl $(ECO1_COMMON))
+    $(ECO1_CLUSTER)/edits.tcl flow/eco1/edit.tcl flow/common/eco_pins.tcl $(ECO1_COMMON))
 	$(ECO1_STAGE) -log $(ECO1_CLUSTER)/edit.log flow/eco1/edit.tcl
 
 # ROUTE
-# The changed and new nets routed again by the flow's ECO routing rule, and
-# extracted.
+# The detailed route of the changed nets, and extraction.
 eco-route: $(ECO1_CLUSTER)/2_route.odb
 
-$(ECO1_CLUSTER)/2_route.odb: $(call eco1_stamps,$(ECO1_CLUSTER)/1_edit.odb $(ECO1_CLUSTER)/eco_nets.txt flow/eco1/route.tcl \
-    flow/eco1/reroute.tcl flow/common/eco_pins.tcl $(ECO1_COMMON))
+$(ECO1_CLUSTER)/2_route.odb: $(call eco1_stamps,$(ECO1_CLUSTER)/1_edit.odb flow/eco1/route.tcl $(ECO1_COMMON))
 	$(ECO1_STAGE) -log $(ECO1_CLUSTER)/route.log flow/eco1/route.tcl
 
 $(ECO1_CLUSTER)/2_route.spef: $(ECO1_CLUSTER)/2_route.odb ;
@@ -84,7 +83,7 @@ $(ECO1_CLUSTER)/eco_nets.txt: $(ECO1_CLUSTER)/1_edit.odb ;
 # Hold and slew repaired on the extracted wires, and the changes routed.
 eco-hold: $(ECO1_CLUSTER)/3_hold.odb
 
-$(ECO1_CLUSTER)/3_hold.odb: $(call eco1_stamps,$(ECO1_CLUSTER)/2_route.odb $(ECO1_CLUSTER)/2_route.spef flow/eco1/hold.tcl \
+$(ECO1_CLUSTER)/3_hold.odb: $(call eco1_stamps,$(ECO1_CLUSTER)/2_route.odb $(ECO1_CLUSTER)/2_route.spef $(ECO1_CLUSTER)/eco_nets.txt flow/eco1/hold.tcl \
     flow/eco1/reroute.tcl flow/common/eco_pins.tcl $(ECO1_COMMON))
 	$(ECO1_STAGE) -log $(ECO1_CLUSTER)/hold.log flow/eco1/hold.tcl
 
@@ -141,3 +140,14 @@ eco-checks: eco
 
 eco-signoff: eco
 	signoff run signoff/ldpc_cluster_eco1.toml
+
+# HAND-OFF OF THE ECO'D CLUSTER
+# The cluster's views from the ECO's final files; the tile's are release
+# 1.1's.
+.PHONY: eco-handoff eco-handoff-check
+ECO1_HANDOFF = HANDOFF=$(ECO1)/handoff HANDOFF_CLUSTER=$(ECO1_CLUSTER)
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)
+
+eco-handoff-check: eco-handoff
+	$(MAKE) --no-print-directory handoff-check $(ECO1_HANDOFF)

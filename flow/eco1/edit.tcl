@@ -5,10 +5,18 @@ source flow/common/corner_report.tcl
 source flow/ldpc_cluster/clock_report.tcl
 set build $::env(BUILD_DIR)
 set released $::env(RELEASED_DIR)
+file mkdir $build/reports
 read_macro_views
 read_eco_design $released/final.odb $released/final.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Global routing follows the connections made after its incremental start,
+# so every edit happens inside that window, as in the cluster's own ECO.
+source flow/common/eco_pins.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
 
 # RELEASED CELLS AND NETS
 set start_status [dict create]
@@ -258,6 +266,45 @@ foreach inst $new_cells {
 }
 puts "eco: $moved_inputs new inputs moved to a nearer copy of their released net"
 
+# LEAD BUFFERS
+# Released nets are not touched by repair, so a released driver far from the
+# new cells it now drives gets a buffer of its own beside it, whose new net
+# repair may then buffer. In the first route the four out_status registers,
+# about 100 um east of the counter, drove it unbuffered at up to 437 ps of
+# slew at SS against the limit of 320 ps.
+set lead_distance [expr {20 * $dbu}]
+set lead_buffers 0
+set far_loads [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match eco1_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[distance [[$driver getInst] getLocation] [$inst getLocation]] > $lead_distance} {
+      dict lappend far_loads [$net getName] $iterm
+    }
+  }
+}
+dict for {name iterms} $far_loads {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set lead [odb::dbNet_create $block eco1_lead$lead_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco1_lead_buffer$lead_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $lead
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $lead
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  incr lead_buffers
+}
+puts "eco: $lead_buffers lead buffers beside released drivers"
+
 # LEGALIZATION
 # Filler comes out and goes back in the finish stage. Every released cell is
 # locked, so that only the new cells move, with the cell padding of the
@@ -287,14 +334,16 @@ legalize
 # The 64 new dec_clk registers end the top's two dec_clk chains, 32 each, and
 # the 32 fab_clk registers end the fab_clk chain. Each group goes to the
 # chain whose present last register is nearest, in nearest-neighbour order
-# from there; the chain's output buffer then takes the group's last register.
+# from there, after the buffers that led to the chain's output buffer; that
+# buffer then takes the group's last register.
 proc chain_tail {chain} {
   set buffer [[[[$::block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
-  set net [[$buffer findITerm A] getNet]
+  set into_buffer [[$buffer findITerm A] getNet]
+  set net $into_buffer
   for {set depth 0} {$depth < 10} {incr depth} {
     set driver [[$net getFirstOutput] getInst]
     if {[string match SDFH* [[$driver getMaster] getName]]} {
-      return [list $buffer $net $driver]
+      return [list $buffer $into_buffer $driver]
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -416,15 +465,38 @@ puts $list [join $changed \n]
 close $list
 puts "eco: [llength $changed] nets changed or new"
 
+# GLOBAL ROUTE
+# The changed nets lose their wiring, with every net whose old wiring the
+# router would take for a connection to a pin without reaching one of its
+# access points (flow/common/eco_pins.tcl), and are routed globally. The
+# detailed route follows in the route stage.
+set rerouted 0
+set at_risk [eco_pins_at_risk $block]
+set destroyed [dict create]
+foreach name $changed {
+  dict set destroyed $name [$block findNet $name]
+}
+dict for {name net} $at_risk {
+  dict set destroyed $name $net
+}
+dict for {name net} $destroyed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [llength $changed] changed nets, [dict size $at_risk] nets for pins at risk, $rerouted wired nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_edit.rpt
+
 # REPORT
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]]} { incr added }
 }
 write_db $build/1_edit.odb
-file mkdir $build/reports
 corner_report $build eco_edit
 set report [open $build/reports/eco_edit.txt a]
 puts $report "cells added $added: $eco_synthesized_cells from the patched synthesis, $eco_hand_cells by hand, the rest by repair"
 puts $report [join $scan_report \n]
+puts $report "changed nets [llength $changed], nets for pins at risk [dict size $at_risk], wired nets routed again $rerouted"
 close $report

@@ -17,6 +17,28 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
 
+# CHANGED NETS
+# Every net that the ECO changed still has a driver and a load, so that no
+# released cell was left without a load when its pins moved.
+set list [open $build/eco_nets.txt r]
+set open_nets {}
+foreach name [split [string trim [read $list]] \n] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} continue
+  set drivers [llength [$net getBTerms]]
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
+  }
+  if {$drivers == 0 || $loads == 0} {
+    lappend open_nets "$name ($drivers drivers, $loads loads)"
+  }
+}
+close $list
+if {[llength $open_nets]} {
+  error "finish: changed nets without a driver or a load: [join $open_nets {, }]"
+}
+
 # OUTPUTS
 write_db $build/final.odb
 write_def $build/final.def

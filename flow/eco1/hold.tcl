@@ -20,16 +20,22 @@ global_route -start_incremental
 
 # HOLD AND SLEW ON THE EXTRACTED WIRES
 # The new registers share leaf nets with released ones, so capture clocks
-# moved at both, and hold is repaired at every endpoint, shift paths
-# included. Released cells keep their size.
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 1
+# moved at both. Hold is repaired at every endpoint, shift paths included,
+# and slew on the nets that the ECO changed. Released nets that the ECO did
+# not change are not touched.
+set list [open $build/eco_nets.txt r]
+set changed_names [dict create]
+foreach name [split [string trim [read $list]] \n] {
+  dict set changed_names $name 1
 }
-foreach inst [$block getInsts] {
-  if {[string match eco1_* [$inst getName]] || [string match *iteration_count* [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
+close $list
+set frozen_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_names [$net getName]]} continue
+  $net setDoNotTouch 1
+  incr frozen_nets
 }
+puts "eco_hold: $frozen_nets released nets kept as they are"
 unset_case_analysis [get_ports $scan_enable_port]
 foreach corner [sta::scenes] {
   puts [format "eco_hold: %s hold wns %.1f ps before the repair" $corner \
@@ -37,9 +43,18 @@ foreach corner [sta::scenes] {
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_design -slew_margin 10
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+
+# repair_design builds each net's tree from the global route, and stopped on
+# a net of the edit stage whose route tree reached one of its two pins
+# (RSZ-0074), so it runs only where the extracted wires break a slew or
+# capacitance limit. OpenSTA's fanout count crashes in this session.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco_hold: $electrical slew and capacitance violations on the extracted wires"
+if {$electrical} {
+  repair_design -slew_margin 10
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
 }
 
 # LEGALIZATION
@@ -66,15 +81,24 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
+# Only when the repair changed something; otherwise the routed database and
+# its parasitics go on as they are.
 set names {}
+set resized 0
 foreach inst [$block getInsts] {
-  if {[dict exists $start_masters [$inst getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $start_masters $name]} { incr resized }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { lappend names [$net getName] }
   }
 }
-lassign [eco_reroute eco_hold [lsort -unique $names]] changed at_risk rerouted markers
+if {[llength $names]} {
+  lassign [eco_reroute eco_hold [lsort -unique $names]] changed at_risk rerouted markers
+} else {
+  lassign {0 0 0 0} changed at_risk rerouted markers
+}
 write_db $build/3_hold.odb
 
 # REPORT
@@ -82,6 +106,6 @@ extract_corners $build/3_hold.spef
 corner_report $build eco_hold
 cluster_clock_report $build eco_hold
 set report [open $build/reports/eco_hold.txt a]
-puts $report "cells added $added, changed nets $changed, nets for pins at risk $at_risk, wired nets routed again $rerouted"
+puts $report "cells added $added, resized $resized, changed nets $changed, nets for pins at risk $at_risk, wired nets routed again $rerouted"
 puts $report "router DRC markers $markers"
 close $report

@@ -1,4 +1,4 @@
-# Interface: source in a session of an ECO stage with block, build and the settings; eco_reroute STAGE NETS routes those nets again with the nets at risk (flow/common/eco_pins.tcl), writes 3_STAGE.odb-style outputs named by the caller and extracts them.
+# Interface: source in a session of an ECO stage with block, build and the settings, after global_route -start_incremental and the edits; eco_reroute STAGE NETS routes those nets again with the nets at risk (flow/common/eco_pins.tcl) and returns the counts of changed nets, nets at risk, nets routed again and router markers.
 source flow/common/eco_pins.tcl
 
 proc eco_reroute {stage names} {
@@ -10,6 +10,7 @@ proc eco_reroute {stage names} {
     dict set touched $name $net
   }
   set changed [dict size $touched]
+
   set at_risk [eco_pins_at_risk $block]
   dict for {name net} $at_risk {
     dict set touched $name $net
@@ -26,7 +27,8 @@ proc eco_reroute {stage names} {
   global_route -end_incremental -congestion_report_file $::build/reports/congestion_$stage.rpt
   global_connect
   detailed_route -output_drc $::build/reports/${stage}_drc.rpt -verbose 1
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
+    write_db $::build/${stage}_unrouted.odb
     error "$stage: unrouted nets after the ECO route"
   }
   check_antennas -report_file $::build/reports/${stage}_antennas.txt
