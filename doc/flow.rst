@@ -1466,7 +1466,11 @@ enters the tree (design review E1), and the other new cells start at the
 mean of the new cells they join.
 
 Released cells are locked while the new cells are legalized, and released
-nets are not touched by repair. Filler comes out in the edit stage and goes
+nets are not touched by repair. A released driver more than 20 um from a new
+cell that it now drives gets a buffer of its own beside it, so that repair
+can buffer the new net behind it. Without those the four out_status
+registers, about 100 um east of the counter, drove it at up to 437 ps of
+slew at SS on the extracted wires, against the limit of 320 ps. Filler comes out in the edit stage and goes
 back in the finish stage, so gaps that no new cell took get the same filler.
 The 64 new dec_clk registers end chains 16 and 17 and the 32 fab_clk
 registers end chain 18, each group on the chain whose last register is

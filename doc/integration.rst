@@ -21,6 +21,16 @@ simulations and our checks on the same files, with the flat check's port
 budgets counted as in sign-off, and they passed. Every figure that rests on the SRAM
 bank is an estimate (see The SRAM bank).
 
+Release 1.2 is the same block after ECO 1, which adds the read-only
+ITERATION_COUNT register at 0x2C (the interface specification as patched by
+``eco/iteration_count.patch``). Its ports, pins, pin order, outline and the
+place of every released cell are those of release 1.1, which the sign-off
+command's frozen check confirms. Where release 1.2 changed a figure, these
+notes give the new one with its run (032 or 033): the scan chains, the clock
+arrivals and the power below. The hand-off views of release 1.2 come from
+``make eco-handoff`` into ``build/eco1/handoff``, with the tile's views of
+release 1.1.
+
 Outline
 =======
 
@@ -351,6 +361,17 @@ at TT was not read for run 027.
 The bank clock pin arrivals are estimates too, because the load of the bank's
 clock pin comes from its one typical view.
 
+Release 1.2 (ECO 1) adds 96 registers on existing leaf nets. On its files
+(runs 032 and 033) the flat arrivals of all 24,978 dec_clk registers span
+454.3 to 543.7 ps at SS, 337.1 to 409.3 ps at TT and 267.0 to 333.5 ps at
+FF. The final stage report gives the top's 4,010 registers a mean of
+482.7 ps at SS and 284.2 ps at FF, the tile clock pins 255.4 to 260.8 ps at
+SS and 159.2 to 165.1 ps at FF, the bank clock pins 466.4 to 467.4 ps and
+274.2 to 275.0 ps, and fab_clk's 232 registers 163.9 to 193.5 ps (mean
+182.1 ps) and 93.0 to 113.4 ps (mean 103.5 ps). Sign-off's means at TT are
+355.4 ps on dec_clk and 131.5 ps on fab_clk. The TT rows of the table above
+were not measured again for release 1.2.
+
 The Liberty views of ``make handoff`` give a different figure, the earliest and
 latest clock sink from an ideal edge at the port without derates, with the
 tiles' own insertion delay added (Hand-off views).
@@ -447,7 +468,10 @@ Scan
 The block has full scan with 19 chains at its pins. Chain k runs from
 scan_in[k] to scan_out[k], and each chain holds one clock domain, so there is
 no lockup latch. The lengths and inversions below come from the trace of the
-routed netlist in our scan shift simulation (run 027).
+routed netlist in our scan shift simulation, on release 1.2's cluster (run
+033). ECO 1 put its 64 new dec_clk registers at the ends of chains 16 and 17
+and its 32 fab_clk registers at the end of chain 18; release 1.1 had 1,973,
+1,973 and 200 flops there.
 
 .. list-table::
    :header-rows: 1
@@ -470,17 +494,17 @@ routed netlist in our scan shift simulation (run 027).
    * - 16
      - dec_clk
      - top, west half
-     - 1,973
+     - 2,005
      - yes
    * - 17
      - dec_clk
      - top, east half
-     - 1,973
+     - 2,005
      - yes
    * - 18
      - fab_clk
      - top, the fab_clk registers
-     - 200
+     - 232
      - no
 
 The scan flops (SDFH) have only a QN output, so a chain with an odd number of
@@ -498,7 +522,7 @@ it:
   The tile's flow constraints time scan_en as a multicycle path on this
   rule.
 - The functional inputs are held during the shift.
-- The longest chain takes 1,973 shift cycles to load or unload.
+- The longest chain takes 2,005 shift cycles to load or unload.
 - scan_out carries its chain only while scan_en is 1.
 
 The banks are on no chain. They are tested by the memory BIST over the

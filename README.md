@@ -11,58 +11,57 @@ output. Chip integration takes the cluster as a hard block (`doc/integration.rst
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-*The routed cluster of run 027, 408.2 x 244.6 um: M2 to M6 and the pins,
-drawn from its GDS by `flow/common/route_picture.py`. The tiles stand in two
-rows around the spine, with the banks at its east end.*
+*The routed cluster of release 1.2 (ECO 1, run 032), 408.2 x 244.6 um: M2
+to M6 and the pins, drawn from its GDS by `flow/common/route_picture.py`.
+The tiles stand in two rows around the spine, with the banks at its east
+end.*
 
 ## Targets and results
 
-Every figure comes from run 027, one pass of `make signoff` from a clean
-checkout (its stages ran the files of commit 32aaaeb; the flow of 154fe5e
-and later writes the same views byte for byte), unless its row names another
-run. Run 030 ran `make signoff` again in the same build at commit 1c4667b,
-with our own checks and simulations as they now stand: no layout stage was
-redone, the sign-off figures were the same, and every step passed but the
-fault cases of our checks, whose new case found a file of run 029 in its
-folder. That step passed at 88c9e8a, which empties the folder first. Timing is at
-SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 8 ps hold
-uncertainty. Figures marked *estimate* rest on the SRAM bank,
-which has no layout and only a typical timing view in the kit.
+Release 1.2 is release 1.1's tile with the cluster after ECO 1, which adds
+the ITERATION_COUNT register (below). Each cluster figure comes from the
+ECO'd cluster (runs 032 and 033), each tile figure from run 027, one pass of
+`make signoff` from a clean checkout, whose tile both releases use; the
+last column names the run and the release. Timing is at SS (0.63 V, 100 C)
+and FF with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Figures marked
+*estimate* rest on the SRAM bank, which has no layout and only a typical
+timing view in the kit.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (release) |
 | --- | --- | --- | --- |
-| dec_clk, tile | 1.0 GHz | SIGNOFF PASS: setup +9.8 ps at SS, hold +12.9 ps at FF | 027 |
-| dec_clk, cluster | 1.0 GHz | SIGNOFF PASS: setup +23.4 ps at SS, hold +8.2 ps at FF (paths through the banks: estimate) | 027 |
-| tile outline | square, 50% of the placed cell area, at most 8,950 um2 | 93.69 um square die (8,777.8 um2), 91.53 um core, 53.3% after the ECO | 027 |
-| cluster outline | two rows of four tiles, channels at most 10 um, at most 101,500 um2 | 408.2 x 244.6 um die (99,850.5 um2), 9.99 um channels | 027 |
-| tile cells | about 25,000 | 31,892 synthesized | 027 |
-| top cells | about 12,000 | 13,107 synthesized | 027 |
-| throughput | at least 56.8 values a cycle | 56.89 | 027 (bench) |
-| skew in a tile | 80 ps | 53.3 ps at SS, 44.5 ps at TT, 39.4 ps at FF (own check, flat, in the routed cluster) | 030 |
-| skew across the cluster | 100 ps | 89.4 ps at SS, 69.2 ps at TT, 62.2 ps at FF over the flat arrivals of all 24,914 registers (own check) | 030 |
-| idle power | at most 15% of full load | 3.62 of 69.44 mW standard-cell power (5.2%), routed netlist and parasitics | 027 |
-| quarter-load power | at most 40% of full load | 22.61 mW (32.6%) | 027 |
-| SRAM enable duty, quarter load | at most 10% | 6.25% (RTL bench and the routed cluster's netlist) | 027 |
-| SRAM enables in idle | none | none in 600 idle cycles (RTL bench and the routed cluster's netlist) | 027 |
-| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.61% on VDD, 1.59% on VSS (own check; banks at 5 mW each: estimate) | 027 |
-| SLVT share | at most 25% | 0% (no SLVT cell is used) | 027 |
-| tile DRC and LVS | clean | drc and lvs pass | 027 |
-| cluster DRC and LVS | clean | drc and lvs pass, with the bank as an empty cell (estimate) | 027 |
-| tile power, its own workload | - | 7.11 mW (sign-off power) | 027 |
-| cluster power | - | 81.63 mW (sign-off power, each tile at its own 7.11 mW, banks at 5 mW each: estimate) | 027 |
+| dec_clk, tile | 1.0 GHz | SIGNOFF PASS: setup +9.8 ps at SS, hold +12.9 ps at FF | 027 (1.1, 1.2) |
+| dec_clk, cluster | 1.0 GHz | SIGNOFF PASS: setup +23.4 ps at SS, hold +7.4 ps at FF (paths through the banks: estimate) | 033 (1.2) |
+| tile outline | square, 50% of the placed cell area, at most 8,950 um2 | 93.69 um square die (8,777.8 um2), 91.53 um core, 53.3% after the ECO | 027 (1.1, 1.2) |
+| cluster outline | two rows of four tiles, channels at most 10 um, at most 101,500 um2 | 408.2 x 244.6 um die (99,850.5 um2), 9.99 um channels, unchanged by ECO 1 | 033 (1.2) |
+| tile cells | about 25,000 | 31,892 synthesized | 027 (1.1, 1.2) |
+| top cells | about 12,000 | 13,426 synthesized from the patched sources; ECO 1 added 389 cells to the released 25,010 of the layout | 033 (1.2) |
+| throughput | at least 56.8 values a cycle | 56.89 | 033 (1.2, bench) |
+| skew in a tile | 80 ps | 53.3 ps at SS, 44.5 ps at TT, 39.4 ps at FF (own check, flat, in the routed cluster) | 033 (1.2) |
+| skew across the cluster | 100 ps | 89.4 ps at SS, 72.2 ps at TT, 66.5 ps at FF over the flat arrivals of all 24,978 registers (own check) | 033 (1.2) |
+| idle power | at most 15% of full load | IDLE_FIGURE | 033 (1.2) |
+| quarter-load power | at most 40% of full load | QUARTER_FIGURE | 033 (1.2) |
+| SRAM enable duty, quarter load | at most 10% | 6.25% (patched RTL bench and the ECO'd cluster's netlist) | 033 (1.2) |
+| SRAM enables in idle | none | none in 600 idle cycles (patched RTL bench and the ECO'd cluster's netlist) | 033 (1.2) |
+| static IR drop | 3% per rail at 1.25 x peak, tile plus top | IR_FIGURE | 033 (1.2) |
+| SLVT share | at most 25% | 0% (no SLVT cell is used) | 033 (1.2) |
+| tile DRC and LVS | clean | drc and lvs pass | 027 (1.1, 1.2) |
+| cluster DRC and LVS | clean | drc and lvs pass, with the bank as an empty cell (estimate) | 033 (1.2) |
+| tile power, its own workload | - | 7.11 mW (sign-off power) | 027 (1.1, 1.2) |
+| cluster power | - | 81.64 mW (sign-off power, each tile at its own 7.11 mW, banks at 5 mW each: estimate) | 033 (1.2) |
+| ECO 1: cells added, removed, moved | targets of its configuration: at most 600, 0, 0 | 389, 0, 0; no released cell resized | 033 (1.2) |
+| ECO 1: nets routed again | target: at most 1,500 | 809 | 033 (1.2) |
 
 ## Status
 
 Both levels are built from a clean checkout in one pass of `make signoff`
 (run 027), and both are signed off: `signoff run` gives SIGNOFF PASS for
 `ldpc_tile` and for `ldpc_cluster`, with `--release` as well (runs 028 and
-031), and `signoff/pending` is empty. Run 030 repeated `make signoff` on run
-027's build at commit 1c4667b: both sign-off runs, every netlist simulation
-and every own check passed. Its ninth step, the fault cases of our checks,
-failed on a register file that run 029 had left in the folder of a new case;
-with the folder emptied first (88c9e8a) it passed in the same build. RTL is
-frozen at commit 1ab7996: later RTL changes need a reason from a report, a
-review or a failing test.
+031), and `signoff/pending` is empty. ECO 1 then added the ITERATION_COUNT
+register to the released cluster as a functional ECO (`make eco`, run 032):
+`signoff run signoff/ldpc_cluster_eco1.toml` gives SIGNOFF PASS (run 033),
+and our own checks and netlist simulations pass on the ECO'd cluster. The
+frozen sources still build release 1.1 with `make signoff`. RTL is frozen at
+commit 1ab7996; the ECO's RTL change lives in `eco/iteration_count.patch`.
 
 Closed:
 
@@ -97,7 +96,25 @@ Closed:
   on run 027's files. The abstract now obstructs M1 to M9 over the whole
   die, where the tool stopped 1.057 um short of the north edge.
 
+- ECO 1 (ITERATION_COUNT at 0x2C) on the released cluster: 389 cells added
+  in the spine, no released cell moved, removed or resized, ports, pins,
+  pin order and outline kept (sign-off's frozen check), 809 nets routed
+  again, the new registers on the leaf nets of the frame count, hold and
+  copy registers of the same bit, and the 96 new flops on chains 16, 17 and
+  18 (2,005, 2,005 and 232 flops, traced in the scan shift simulation).
+  The ECO stages read the constraints after the parasitics.
+
 Open, and known weaknesses:
+
+- ECO 1: eight endpoints hold 7.4 to 10 ps of slack at FF, below the flow's
+  10 ps margin, on released nets that the ECO leaves alone; hold is met
+  there and sign-off reads +7.4 ps at FF against release 1.1's +8.2 ps. The
+  tile clock pins arrive 8 ps later at SS than in release 1.1 (255.4 to
+  260.8 ps against 247.1 to 252.6 ps in the flow's report); the cause was not
+  established. The wrap of ITERATION_COUNT is covered by our own wrap bench
+  only, since the sign-off bench cannot reach 2^32 in its time and may not
+  reach inside the design. The integration notes' clock table keeps run
+  027's TT rows for the top's mean and the pins.
 
 - The SRAM bank (fakeram7_64x256) has no layout and only a typical timing
   view in the kit. The GDS holds an empty cell for it, so the cluster's DRC
@@ -160,6 +177,37 @@ hand-off abstract obstructed over the whole die. Run 030 ran `make signoff`
 on it (the fault cases of our checks passing after 88c9e8a), and run 031
 signs it off with `--release` at both levels.
 
+## Release 1.2
+
+Release 1.2 is release 1.1's tile with the cluster after ECO 1, which adds
+ITERATION_COUNT (0x2C, read-only): the sum of out_status[3:0] over the
+frames released on out_*, counted with FRAME_COUNT and carried into fab_clk
+in the same handshake copy. Its specification, the RTL, the reference model
+and the bench change only in `eco/iteration_count.patch`, which `make eco`
+applies to a copy in `build/eco1/src`. The ECO stages (`flow/eco1/`) start
+from the final database that `make signoff` builds, add the patched
+synthesis's new registers with their logic (264 cells) and the read path
+written by hand (84 cells), lock every released cell, take filler out and
+put it back, stitch scan, repair only the new nets, route the changed nets
+incrementally and stream the GDS (`doc/flow.rst`, ECO 1 on the released
+cluster). The commit, the runs and the ECO's figures:
+
+- Run 032 (`make eco` on run 027's build): 389 cells added, 0 router
+  markers, 33 minutes of detailed route.
+- Run 033: `signoff run signoff/ldpc_cluster_eco1.toml` gives SIGNOFF PASS
+  (30 passed), setup +23.4 ps at SS, hold +7.4 ps at FF, 81.64 mW, static
+  drop 1.10% on VDD and 1.18% on VSS at the workload's power; frozen ports,
+  pins, pin order, outline and placement unchanged; equivalence with the
+  patched synthesis. Our flat timing, skew, SLVT, layout and drop checks and
+  the netlist simulations pass on the ECO'd cluster (`runs/033_eco1_signoff.rst`,
+  with each figure beside release 1.1's).
+- Run 034: RELEASE_LINE
+- `make eco-handoff` writes the cluster's views from the ECO's files and
+  `make eco-handoff-check` reads them back; the tile's views are release
+  1.1's.
+- CI applies the patch to a copy and runs the patched bench and the wrap
+  bench with its fault case (`make eco-bench eco-bench-fault`).
+
 ## Checks of our own
 
 These cover what the sign-off command does not measure. Each was seen to
@@ -184,6 +232,8 @@ fail once on a bad input through its fault target.
 | power ratios of idle and quarter load, with the share of pins annotated | `make gls-power` | `make gls-power-fault` (scaled idle activity, seven tiles cut from the quarter run) |
 | replay of the power runs in Icarus for the top's activity | `make gls-activity` | `make gls-replay-fault` (a flipped output, a late window, a net missing from the dump) |
 | read-back of the hand-off views (link, pins, obstructions, SPEF annotation, SDC objects) | `make handoff-check` | `make handoff-check-fault` (a pin, an obstruction 2 um short, a SPEF net, an SDC port) |
+| ECO 1: the patched bench and ITERATION_COUNT across its wrap (started near 2^32 through the bench) | `make eco-bench` | `make eco-bench-fault` (a saturating counter) |
+| ECO 1: the checks and simulations above on the ECO'd cluster | `make eco-checks eco-sims` | as above |
 
 `make own-checks`, `make own-checks-fault` and `make own-sims` run the
 layout, timing and simulation groups. The netlist simulations use our own
@@ -214,6 +264,9 @@ you like.
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each (recorded in `runs/signoff.csv`), then our own checks and simulations; each step's log is in `build/signoff_logs` |
 | `make handoff` | the integration views in `build/handoff` from the final databases, without running a stage (`doc/integration.rst`) |
 | `make handoff-check`, `make handoff-check-fault` | read-back of those views, and its fault cases |
+| `make eco` | ECO 1 on the final cluster of `make signoff` (built first where it is missing): the patched copy, its synthesis and the edit, route, hold and finish stages in `build/eco1` |
+| `signoff run signoff/ldpc_cluster_eco1.toml` | sign-off of the ECO'd cluster against the released one |
+| `make eco-checks`, `make eco-sims`, `make eco-handoff`, `make eco-handoff-check` | our checks, the netlist simulations and the hand-off views of the ECO'd cluster |
 | `signoff run signoff/ldpc_tile.toml --release`, `signoff run signoff/ldpc_cluster.toml --release` | the release bars on the built files |
 
 Documents: `doc/spec.rst` (the specification), `doc/interface.rst` (ports,
