@@ -170,8 +170,9 @@ patch and the ECO scripts were written.
        released, or reset) is exactly its own. The new registers hang on the
        same leaf nets as the frame count, hold and copy registers of the same
        bit, and hold is repaired at every endpoint on the extracted wires.
-     - Own skew check at SS, TT and FF on the ECO'd cluster; test=idle and
-       test=quarter (isolated frames, exact counts after each)
+     - Own skew check at SS, TT and FF on the ECO'd cluster (run 033:
+       89.4, 72.2 and 66.5 ps); test=idle and test=quarter (isolated frames,
+       exact counts after each)
    * - E2
      - At the peak rate ITERATION_COUNT wraps every 1.29 s against 17.2 s
        for FRAME_COUNT. Reads 2.0 s apart with every frame at the cap give a
@@ -182,8 +183,8 @@ patch and the ECO scripts were written.
        than 1.28 s apart and states that an interval holding a dec_rst_n
        gives no mean. No reset count is added, since firmware issues the
        resets.
-     - Wrap bench (count started near 2^32 through the bench); test=resets
-       (dec_rst_n in mid-traffic, counts restart at 0)
+     - Wrap bench (count started near 2^32 through the bench, in CI);
+       test=resets (dec_rst_n in mid-traffic, counts restart at 0)
    * - E3
      - The finish stage fills every gap with filler, so an ECO that moves and
        removes nothing cannot legalize about 300 new cells, and new cells
@@ -192,4 +193,4 @@ patch and the ECO scripts were written.
      - The ECO takes the filler out, legalizes the new cells with every
        released cell locked, fills again and connects every supply pin.
      - Sign-off of the ECO configuration: frozen (placement, pins, pin order,
-       outline, ports), grid, drc and lvs
+       outline, ports), grid, drc and lvs (run 033, all pass)

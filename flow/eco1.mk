@@ -45,9 +45,8 @@ $(ECO1)/synth.v: $(ECO1)/design.json cluster-force
 	cmp -s $(ECO1_SYNTH)/synth.v $@ || cp $(ECO1_SYNTH)/synth.v $@
 
 # RELEASED DATABASE
-# make signoff's final cluster, built first where it is missing.
-$(ECO1_RELEASED)/final.odb $(ECO1_RELEASED)/final.v $(ECO1_RELEASED)/final.spef:
-	$(MAKE) --no-print-directory cluster-final
+# make signoff's final cluster: the edit stage's stamps name its files, so
+# the cluster's own rules build it first where it is missing.
 
 ECO1_STAGE := SETTINGS=$(CLUSTER_SETTINGS) BUILD_DIR=$(ECO1_CLUSTER) RELEASED_DIR=$(ECO1_RELEASED) \
   CLUSTER_TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) \

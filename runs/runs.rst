@@ -364,3 +364,25 @@ review or a failing test, named in its commit.
      - \-
      - \-
      - 031_release_1_1.rst
+   * - 032
+     - 98922c0 to b25f6a7, on run 027's build
+     - cluster (ECO 1)
+     - ``make eco``: edit, route, hold, finish; three routes stopped or failed before the fourth (record)
+     - +24.5
+     - 0
+     - +7.4
+     - \-
+     - 0
+     - 76,564.2
+     - 032_eco1_layout.rst
+   * - 033
+     - b25f6a7, run 032's files
+     - cluster (ECO 1)
+     - sign-off of ``ldpc_cluster_eco1``: SIGNOFF PASS; own checks and simulations on the ECO'd cluster
+     - +23.4
+     - 0
+     - +7.4
+     - \-
+     - 0
+     - \-
+     - 033_eco1_signoff.rst
