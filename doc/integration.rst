@@ -534,7 +534,10 @@ Power
 
 Power is taken at the typical corner from the idle, quarter-load and peak
 workload runs of the bench on the routed netlist with its extracted
-parasitics (run 027). Standard-cell power leaves the banks out.
+parasitics (run 027). Standard-cell power leaves the banks out. These
+figures were not measured again for release 1.2, whose activity build
+stopped in the simulator (run 033). Sign-off's power of the peak workload
+is 81.64 mW for release 1.2 against 81.63 mW for release 1.1.
 
 .. list-table::
    :header-rows: 1

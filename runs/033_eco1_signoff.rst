@@ -97,13 +97,13 @@ later (eight endpoints between 7.4 and 10 ps, run 032).
      - none
    * - handshake copies within 1 ns of a change
      - none
-     - HANDSHAKE_FIGURE
+     - none (reset runs seeds 4 and 5, config run)
    * - power ratios idle / quarter
      - 5.2% / 32.6%
-     - POWER_FIGURE
+     - not measured (Verilator internal fault, below)
    * - static drop at 1.25 x peak, VDD / VSS
      - 1.61% / 1.59%
-     - IR_FIGURE
+     - 1.61% / 1.59%, with release 1.1's workload activity as a stand-in
 
 The skew across the cluster grew by 3 ps at TT and 4.3 ps at FF, where the
 tiles' registers now come latest; the flow's report has the tile clock pins
@@ -113,6 +113,17 @@ Not run on the ECO'd cluster: the mutant halves of gls-clocks-fault and
 gls-handshake-fault, which copy the RTL by its frozen paths and compare the
 copy with ``rtl/`` (their netlist half, the tied gate enable, failed on
 u_tile5 alone as it should), and the fault cases of the layout and timing
-checks, which test the checks and not the design. The drop check ran again
-after the simulations had written the workload's activity; its first try
-in ``make eco-checks`` stopped on the missing activity file.
+checks, which test the checks and not the design. Our drop check's first try in ``make eco-checks`` stopped on the missing
+activity file, and the activity was never written: Verilator stopped when
+it built the patched bench against the netlist with SAIF tracing::
+
+    %Error: Internal Error: build/eco1/src/tb/ldpc_cluster_tb.sv:2:8: ../V3Localize.cpp:210: AstVarRef not under function
+
+With ``-fno-localize`` it stopped on another internal fault. The release's
+bench builds there, so the change in the patched bench sets it off; the
+cause inside Verilator was not looked for. The power ratios were therefore
+not measured on the ECO'd cluster, and the drop check ran with release
+1.1's workload activity (run 030's SAIF) on the ECO's netlist and SPEF, with
+1,774 pins left unannotated: top 9.41 mW, drop 1.61% on VDD and 1.59% on
+VSS at 1.25 times that power. The same bench's netlist runs without tracing
+(SRAM enables, tile clocks) passed.

@@ -386,3 +386,14 @@ review or a failing test, named in its commit.
      - 0
      - \-
      - 033_eco1_signoff.rst
+   * - 034
+     - 864a5d5, files of runs 027 and 032
+     - both (release 1.2)
+     - sign-off with --release: SIGNOFF PASS for ``ldpc_tile`` and ``ldpc_cluster_eco1``
+     - +23.4
+     - 0
+     - +7.4
+     - \-
+     - \-
+     - \-
+     - 034_release_1_2.rst

@@ -38,11 +38,11 @@ timing view in the kit.
 | throughput | at least 56.8 values a cycle | 56.89 | 033 (1.2, bench) |
 | skew in a tile | 80 ps | 53.3 ps at SS, 44.5 ps at TT, 39.4 ps at FF (own check, flat, in the routed cluster) | 033 (1.2) |
 | skew across the cluster | 100 ps | 89.4 ps at SS, 72.2 ps at TT, 66.5 ps at FF over the flat arrivals of all 24,978 registers (own check) | 033 (1.2) |
-| idle power | at most 15% of full load | IDLE_FIGURE | 033 (1.2) |
-| quarter-load power | at most 40% of full load | QUARTER_FIGURE | 033 (1.2) |
+| idle power | at most 15% of full load | release 1.1: 3.62 of 69.44 mW standard-cell power (5.2%); not measured again on the ECO'd cluster (below) | 027 (1.1) |
+| quarter-load power | at most 40% of full load | release 1.1: 22.61 mW (32.6%); not measured again on the ECO'd cluster (below) | 027 (1.1) |
 | SRAM enable duty, quarter load | at most 10% | 6.25% (patched RTL bench and the ECO'd cluster's netlist) | 033 (1.2) |
 | SRAM enables in idle | none | none in 600 idle cycles (patched RTL bench and the ECO'd cluster's netlist) | 033 (1.2) |
-| static IR drop | 3% per rail at 1.25 x peak, tile plus top | IR_FIGURE | 033 (1.2) |
+| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.61% on VDD, 1.59% on VSS (own check on the ECO'd cluster with release 1.1's workload activity as a stand-in; banks at 5 mW each: estimate) | 033 (1.2) |
 | SLVT share | at most 25% | 0% (no SLVT cell is used) | 033 (1.2) |
 | tile DRC and LVS | clean | drc and lvs pass | 027 (1.1, 1.2) |
 | cluster DRC and LVS | clean | drc and lvs pass, with the bank as an empty cell (estimate) | 033 (1.2) |
@@ -59,7 +59,9 @@ Both levels are built from a clean checkout in one pass of `make signoff`
 031), and `signoff/pending` is empty. ECO 1 then added the ITERATION_COUNT
 register to the released cluster as a functional ECO (`make eco`, run 032):
 `signoff run signoff/ldpc_cluster_eco1.toml` gives SIGNOFF PASS (run 033),
-and our own checks and netlist simulations pass on the ECO'd cluster. The
+with `--release` as well (run 034), and our own checks and netlist
+simulations pass on the ECO'd cluster, except that its power ratios could
+not be measured (open items). The
 frozen sources still build release 1.1 with `make signoff`. RTL is frozen at
 commit 1ab7996; the ECO's RTL change lives in `eco/iteration_count.patch`.
 
@@ -106,6 +108,14 @@ Closed:
 
 Open, and known weaknesses:
 
+- ECO 1: the power ratios and our drop check's activity were not measured
+  on the ECO'd cluster. Verilator stopped with an internal fault
+  (V3Localize, "AstVarRef not under function"; with -fno-localize another
+  internal fault) when it built the patched bench against the netlist with
+  SAIF tracing, so the idle and quarter-load ratios stand at release 1.1's
+  5.2% and 32.6%, and the drop check ran with release 1.1's workload
+  activity (1,774 pins unannotated). Sign-off's own power, from its
+  simulation of the patched bench, is 81.64 mW against release 1.1's 81.63.
 - ECO 1: eight endpoints hold 7.4 to 10 ps of slack at FF, below the flow's
   10 ps margin, on released nets that the ECO leaves alone; hold is met
   there and sign-off reads +7.4 ps at FF against release 1.1's +8.2 ps. The
@@ -198,10 +208,12 @@ cluster). The commit, the runs and the ECO's figures:
   (30 passed), setup +23.4 ps at SS, hold +7.4 ps at FF, 81.64 mW, static
   drop 1.10% on VDD and 1.18% on VSS at the workload's power; frozen ports,
   pins, pin order, outline and placement unchanged; equivalence with the
-  patched synthesis. Our flat timing, skew, SLVT, layout and drop checks and
-  the netlist simulations pass on the ECO'd cluster (`runs/033_eco1_signoff.rst`,
-  with each figure beside release 1.1's).
-- Run 034: RELEASE_LINE
+  patched synthesis. Our flat timing, skew, SLVT and layout checks, the scan
+  shift, SRAM enable, BIST, tile clock and handshake simulations pass on the
+  ECO'd cluster, and the drop check passes with release 1.1's activity as a
+  stand-in; the power ratios were not measured again (Status, open items;
+  `runs/033_eco1_signoff.rst`, with each figure beside release 1.1's).
+- Run 034: `signoff run signoff/ldpc_tile.toml --release` (SIGNOFF PASS, 28 passed) and `signoff run signoff/ldpc_cluster_eco1.toml --release` (SIGNOFF PASS, 31 passed, record 22 of 22 figures) on the files of runs 027 and 032.
 - `make eco-handoff` writes the cluster's views from the ECO's files and
   `make eco-handoff-check` reads them back; the tile's views are release
   1.1's.
