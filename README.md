@@ -20,7 +20,8 @@ end.*
 
 Release 1.2 is release 1.1's tile with the cluster after ECO 1, which adds
 the ITERATION_COUNT register (below). Each cluster figure comes from the
-ECO'd cluster (runs 032 and 033), each tile figure from run 027, one pass of
+ECO'd cluster (runs 032 and 033, made by the scripts of b25f6a7), each
+tile figure from run 027, one pass of
 `make signoff` from a clean checkout, whose tile both releases use; the
 last column names the run and the release. Timing is at SS (0.63 V, 100 C)
 and FF with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Figures marked
@@ -189,8 +190,9 @@ signs it off with `--release` at both levels.
 
 ## Release 1.2
 
-Release 1.2 is release 1.1's tile with the cluster after ECO 1, which adds
-ITERATION_COUNT (0x2C, read-only): the sum of out_status[3:0] over the
+Release 1.2 is the commit tagged `v1.2`; the ECO's layout came from the
+scripts of b25f6a7 (runs 032 to 034). It is release 1.1's tile with the
+cluster after ECO 1, which adds ITERATION_COUNT (0x2C, read-only): the sum of out_status[3:0] over the
 frames released on out_*, counted with FRAME_COUNT and carried into fab_clk
 in the same handshake copy. Its specification, the RTL, the reference model
 and the bench change only in `eco/iteration_count.patch`, which `make eco`
