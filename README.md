@@ -62,8 +62,8 @@ register to the released cluster as a functional ECO (`make eco`, run 032):
 `signoff run signoff/ldpc_cluster_eco1.toml` gives SIGNOFF PASS (run 033),
 with `--release` as well (run 034), and our own checks and netlist
 simulations pass on the ECO'd cluster, except that its power ratios could
-not be measured (open items). The
-frozen sources still build release 1.1 with `make signoff`. RTL is frozen at
+not be measured (open items). The frozen sources still build release 1.1
+with `make signoff`. RTL is frozen at
 commit 1ab7996; the ECO's RTL change lives in `eco/iteration_count.patch`.
 
 Closed:
@@ -192,9 +192,9 @@ signs it off with `--release` at both levels.
 
 Release 1.2 is the commit tagged `v1.2`; the ECO's layout came from the
 scripts of b25f6a7 (runs 032 to 034). It is release 1.1's tile with the
-cluster after ECO 1, which adds ITERATION_COUNT (0x2C, read-only): the sum of out_status[3:0] over the
-frames released on out_*, counted with FRAME_COUNT and carried into fab_clk
-in the same handshake copy. Its specification, the RTL, the reference model
+cluster after ECO 1, which adds ITERATION_COUNT (0x2C, read-only): the sum
+of out_status[3:0] over the frames released on out_*, counted with
+FRAME_COUNT and carried into fab_clk in the same handshake copy. Its specification, the RTL, the reference model
 and the bench change only in `eco/iteration_count.patch`, which `make eco`
 applies to a copy in `build/eco1/src`. The ECO stages (`flow/eco1/`) start
 from the final database that `make signoff` builds, add the patched
@@ -221,6 +221,12 @@ cluster). The commit, the runs and the ECO's figures:
   1.1's.
 - CI applies the patch to a copy and runs the patched bench and the wrap
   bench with its fault case (`make eco-bench eco-bench-fault`).
+
+Its known weaknesses are the ECO 1 rows of the open items above: the power
+ratios not measured again, the drop check on release 1.1's activity, eight
+endpoints below the flow's hold margin, the later tile clock pins, and the
+wrap covered by our own bench only. `make signoff` does not run ECO 1; `make
+eco` and its own sign-off configuration do.
 
 ## Checks of our own
 
