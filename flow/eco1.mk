@@ -108,23 +108,43 @@ $(ECO1_CLUSTER)/final.gds: $(call eco1_stamps,$(ECO1_CLUSTER)/final.def flow/ldp
 $(ECO1_CLUSTER)/reports/final.png: $(call eco1_stamps,$(ECO1_CLUSTER)/final.gds flow/common/route_picture.py)
 	$(PYTHON_EXE) flow/common/route_picture.py $(ECO1_CLUSTER)/final.gds $@
 
+# CLOCK ARRIVALS AT TT
+# The final stage reports SS and FF; the integration notes give TT too. The
+# same report on the released cluster stands beside it.
+.PHONY: eco-clock-typical
+eco-clock-typical: $(ECO1_CLUSTER)/reports/clock_typical.txt $(ECO1)/released_clock_typical.txt
+
+$(ECO1_CLUSTER)/reports/clock_typical.txt: $(call eco1_stamps,$(ECO1_CLUSTER)/final.odb $(ECO1_CLUSTER)/final.spef \
+    flow/eco1/clock_typical.tcl $(ECO1_COMMON))
+	CLOCK_REPORT=$@ $(ECO1_STAGE) flow/eco1/clock_typical.tcl > $(ECO1)/clock_typical.log 2>&1 || \
+	  { tail -20 $(ECO1)/clock_typical.log; exit 1; }
+	grep "^typical:" $@
+
+$(ECO1)/released_clock_typical.txt: $(call eco1_stamps,$(ECO1_RELEASED)/final.odb $(ECO1_RELEASED)/final.spef \
+    flow/eco1/clock_typical.tcl $(ECO1_COMMON))
+	CLOCK_REPORT=$@ $(subst BUILD_DIR=$(ECO1_CLUSTER),BUILD_DIR=$(ECO1_RELEASED),$(ECO1_STAGE)) flow/eco1/clock_typical.tcl \
+	  > $(ECO1)/released_clock_typical.log 2>&1 || { tail -20 $(ECO1)/released_clock_typical.log; exit 1; }
+	grep "^typical:" $@
+
 # PATCHED BENCH
 # The patched copy's bench on its RTL, its wrap bench (ITERATION_COUNT
 # started near 2^32 through the bench), and the wrap bench on a saturating
-# counter, which must fail.
+# counter, which must fail. The patched bench's registers run on a copy in
+# which ITERATION_COUNT stores written data must fail too.
 eco-bench: $(ECO1)/design.json
 	signoff run signoff/ldpc_cluster_eco1.toml --only lock,design,bench --out build/checks/eco1_bench
 	bash $(ECO1_SRC)/tests/iteration_wrap/run.sh $(ECO1_SRC) build/checks/eco1_wrap
 
-eco-bench-fault: $(ECO1)/design.json
+eco-bench-fault: $(ECO1)/design.json flow/eco1/write_fault.sh
 	bash $(ECO1_SRC)/tests/iteration_wrap/faults.sh $(ECO1_SRC) build/checks/eco1_wrap_fault
+	THREADS=$(THREADS) bash flow/eco1/write_fault.sh $(ECO1_SRC) build/checks/eco1_write_fault
 
 # OWN CHECKS AND SIMULATIONS OF THE ECO'D CLUSTER
 # The same targets as for the released cluster, on the ECO's final files, the
 # patched bench and the patched RTL; the tile is release 1.1's.
 ECO1_OWN := build/checks/eco1_own
 ECO1_BENCH_FILES := $(ECO1_SRC)/tb/ldpc_tb_pkg.sv $(ECO1_SRC)/tb/fakeram7_64x256.sv $(ECO1_SRC)/tb/ldpc_cluster_tb.sv \
-  tests/gls/sram_enable_monitor.sv tests/gls/tile_clock_monitor.sv
+  tests/gls/sram_enable_monitor.sv tests/gls/tile_clock_monitor.sv flow/eco1/trace.vlt
 ECO1_OVERRIDES = OWN=$(ECO1_OWN) GLS_BUILD=$(ECO1_OWN)/gls \
   OWN_CLUSTER_DATABASE=$(ECO1_CLUSTER)/final.odb OWN_CLUSTER_NETLIST=$(ECO1_CLUSTER)/final.v \
   OWN_CLUSTER_SPEF=$(ECO1_CLUSTER)/final.spef GLS_CLUSTER_DIR=$(ECO1_CLUSTER) \
