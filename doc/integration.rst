@@ -26,8 +26,8 @@ ITERATION_COUNT register at 0x2C (the interface specification as patched by
 ``eco/iteration_count.patch``). Its ports, pins, pin order, outline and the
 place of every released cell are those of release 1.1, which the sign-off
 command's frozen check confirms. Where release 1.2 changed a figure, these
-notes give the new one with its run (032 or 033): the scan chains, the clock
-arrivals and the power below. The hand-off views of release 1.2 come from
+notes give the new one with its run (032, 033 or 035): the scan chains, the
+clock arrivals, the power and the drop below. The hand-off views of release 1.2 come from
 ``make eco-handoff`` into ``build/eco1/handoff``, with the tile's views of
 release 1.1.
 
@@ -279,6 +279,12 @@ share is an estimate. The sign-off IR check, on the top's grid at the
 sign-off power of 81.63 mW, gave 1.10% on VDD and 1.18% on VSS against the
 top's 2.05% (run 029, which repeated the sign-off on run 027's files).
 
+Release 1.2 gives the same drops to the hundredth of a percent: on the ECO'd
+cluster, with the patched bench's workload activity on its netlist (run
+035), the top draws 9.42 mW, the cluster 99.35 mW at 1.25 times, and the
+drops are 11.29 mV (1.61%) on VDD and 11.11 mV (1.59%) on VSS. The sign-off
+IR check gave 1.10% and 1.18% at 81.64 mW (run 033).
+
 The specification shares its 3% between the tile and the top only, and takes
 the bumps as ideal sources. It gives the chip no share of its own, so by the
 budgets only 0.06% of 0.7 V is left at 1.25 times the peak. By the measured
@@ -320,8 +326,10 @@ FF from the final stage report (``build/ldpc_cluster/reports/final.txt``). That
 report has no typical corner, so the TT figures of those rows come from one
 OpenROAD session that ran the same clock report
 (``flow/ldpc_cluster/clock_report.tcl``) on run 027's final database and SPEF
-with the typical libraries and the tile's typical view. That session is not
-part of ``make``. Its means (354.3 ps on dec_clk, 127.8 ps on fab_clk) are
+with the typical libraries and the tile's typical view. ``make
+eco-clock-typical`` now runs that report at TT (``flow/eco1/clock_typical.tcl``)
+on the released and on the ECO'd final database, and on the released one
+gives these TT rows to the tenth of a picosecond (run 035). Its means (354.3 ps on dec_clk, 127.8 ps on fab_clk) are
 also what ``mean_clock_arrival``, the procedure behind the constraints' port
 budgets, gives in that session once the SPEF is read. Sign-off's own report
 at TT was not read for run 027.
@@ -369,8 +377,23 @@ FF. The final stage report gives the top's 4,010 registers a mean of
 SS and 159.2 to 165.1 ps at FF, the bank clock pins 466.4 to 467.4 ps and
 274.2 to 275.0 ps, and fab_clk's 232 registers 163.9 to 193.5 ps (mean
 182.1 ps) and 93.0 to 113.4 ps (mean 103.5 ps). Sign-off's means at TT are
-355.4 ps on dec_clk and 131.5 ps on fab_clk. The TT rows of the table above
-were not measured again for release 1.2.
+355.4 ps on dec_clk and 131.5 ps on fab_clk. At TT (``make
+eco-clock-typical``, run 035) the top's 4,010 registers have a mean of
+355.4 ps, the tile clock pins arrive at 194.5 to 200.6 ps, the bank clock pins
+at 343.3 to 344.7 ps, and fab_clk's 232 registers at 118.0 to 141.5 ps (mean
+131.5 ps), the same means as sign-off's.
+
+The tile clock pins arrive 8.3 ps later at SS, 7.1 ps later at TT and
+6.3 ps later at FF than in release 1.1 (means of the final stage report and
+of the TT report). The cause is one new net: the
+read path's new gate for one bit of ahb_hrdata drives its output buffer over
+a wire (eco1_h295) that runs on the M5 track beside the tile clock trunk's
+first net (tile_clock_root to tile_clock_centre) for about 30 um. In the
+ECO's SPEF that net's capacitance grows from 13.0 fF to 16.4 fF, 3.4 fF of it
+coupling to eco1_h295, and its wire delay at SS from 13.7 ps to 18.2 ps;
+its routing is the same as in release 1.1. The tiles take the later edge
+through the same gates, so the figures above and the hand-off views of
+release 1.2 already hold it.
 
 The Liberty views of ``make handoff`` give a different figure, the earliest and
 latest clock sink from an ideal edge at the port without derates, with the
@@ -534,50 +557,51 @@ Power
 
 Power is taken at the typical corner from the idle, quarter-load and peak
 workload runs of the bench on the routed netlist with its extracted
-parasitics (run 027). Standard-cell power leaves the banks out. These
-figures were not measured again for release 1.2, whose activity build
-stopped in the simulator (run 033). Sign-off's power of the peak workload
-is 81.64 mW for release 1.2 against 81.63 mW for release 1.1.
+parasitics. Standard-cell power leaves the banks out. Release 1.2's figures
+come from the patched bench on the ECO'd cluster's netlist and SPEF (run
+035); release 1.1's from run 027, with the split between tiles and top from
+the per-instance power reports of run 029, which repeated the power runs on
+run 027's files with the same totals.
 
 .. list-table::
    :header-rows: 1
 
    * - Load
-     - Standard cells
-     - Tiles
-     - Top
+     - Standard cells, 1.2 (1.1)
+     - Tiles, 1.2 (1.1)
+     - Top, 1.2 (1.1)
      - Banks (estimate)
-     - Total
+     - Total, 1.2 (1.1)
    * - full (peak workload)
-     - 69.44 mW
-     - 60.06 mW
-     - 9.38 mW
+     - 69.48 mW (69.44)
+     - 60.06 mW (60.06)
+     - 9.42 mW (9.38)
      - 5.65 mW
-     - 75.09 mW
+     - 75.12 mW (75.09)
    * - quarter
-     - 22.61 mW (32.6%)
-     - 17.52 mW
-     - 5.09 mW
+     - 22.63 mW, 32.6% (22.61, 32.6%)
+     - 17.52 mW (17.52)
+     - 5.11 mW (5.09)
      - 5.64 mW
-     - 28.25 mW
+     - 28.27 mW (28.25)
    * - idle
-     - 3.62 mW (5.2%)
-     - 0.37 mW
-     - 3.25 mW
+     - 3.63 mW, 5.2% (3.62, 5.2%)
+     - 0.37 mW (0.37)
+     - 3.26 mW (3.25)
      - 5.64 mW
-     - 9.26 mW
+     - 9.27 mW (9.26)
 
 The percentages are of full load, against the specification's 40% and 15%.
-The split between tiles and top at quarter load and in idle comes from the
-per-instance power reports of run 029, which repeated the power runs on run
-027's files with the same totals.
+ITERATION_COUNT's counter sits behind the frame count's clock gate, so it
+adds 0.04 mW at full load and 0.01 mW in idle.
 The banks' figures come from the fakeram7_64x256 Liberty, which charges the
 clock pin in every cycle, enabled or not, so they hardly change with load. The
 banks are enabled in 22.2% of the cycles at full load, 6.25% at quarter load
-and never in idle (run 027). For the IR budget the specification counts 5 mW
-for each bank instead. The sign-off power of the cluster is 81.63 mW (run
-027), with each tile at the 7.11 mW of its own workload and the banks'
-share an estimate.
+and never in idle (runs 027 and 033). For the IR budget the specification
+counts 5 mW for each bank instead. The sign-off power of the cluster is
+81.64 mW for release 1.2 (run 033) and 81.63 mW for release 1.1 (run 027),
+with each tile at the 7.11 mW of its own workload and the banks' share an
+estimate.
 
 The SRAM bank
 =============

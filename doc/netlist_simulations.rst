@@ -220,7 +220,12 @@ dump comes from a second build of the bench with SAIF tracing and
 ``tests/gls/activity_dump.sv`` bound into the bench. Only the design is
 traced (``tests/gls/activity.vlt``), because with the bench traced too
 Verilator 5.046 stops on the cluster netlist with an internal error
-(V3Localize, "AstVarRef not under function"). The dump run must print the same
+(V3Localize, "AstVarRef not under function"). The pattern ``tb/*`` of that
+file does not match the patched bench of ECO 1, which lies under
+``build/eco1/src/tb``, so its first activity build traced the bench and
+stopped with the same error (run 033); ``flow/eco1/trace.vlt``, given to
+every netlist build of the ECO'd cluster, keeps the patched bench out of the
+trace, and the build then passed (run 035). The dump run must print the same
 window as the first run, and ends there. Verilator counts toggles and high
 time from the start of the dump but the low time and the duration from time
 0, so ``tests/gls/saif_edit.py`` cuts both back to the window. ``tests/gls/power.tcl``

@@ -821,11 +821,21 @@ Each new check was seen to fail on a copy of the patched RTL with one fault:
    * - 0x30 mapped, 0x2C unmapped, or a write to 0x2C answered with ERROR
      - registers (all 12 for 0x2C unmapped)
      - the response check of that address
+   * - a write to 0x2C stores its data, and reads return it
+     - registers (the only run built on this fault)
+     - "register 02c reads ffffffff, expected 00000000" after the writes to
+       the read-only registers
 
-``make eco-bench-fault`` repeats the saturating case on every landing. The
-other faults were applied by hand to copies once and are not kept as
-targets. No fault was made in which a write to 0x2C stores its data, so that
-part of the register map check has not been seen to fail.
+``make eco-bench-fault`` repeats the saturating case on every landing, and
+a writable ITERATION_COUNT (``flow/eco1/write_fault.sh``): in a copy of the
+patched RTL a write to 0x2C stores its data, and reads of 0x2C return it from
+then on. The patched bench's registers run (seed 1), built with Verilator on
+that copy, must fail, first where it reads every register after writing ones
+to the read-only ones ("register 02c reads ffffffff, expected 00000000"),
+and then at both of its reads after writes to 0x2C (the read in the cycle
+right after a write, and the read after the writes). It failed so, with 36
+checks failed. The other faults were applied by hand to copies once and are
+not kept as targets.
 
 On the patched copy, the sign-off command's mutant run caught 29 of 30 drawn
 mutants and 19 of 20 in control logic, with the two survivors of release 1.1

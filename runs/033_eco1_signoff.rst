@@ -127,3 +127,9 @@ not measured on the ECO'd cluster, and the drop check ran with release
 1,774 pins left unannotated: top 9.41 mW, drop 1.61% on VDD and 1.59% on
 VSS at 1.25 times that power. The same bench's netlist runs without tracing
 (SRAM enables, tile clocks) passed.
+
+Correction (run 035): the cause above is wrong. The patched bench was
+traced because the activity build's pattern ``tb/*`` does not match
+``build/eco1/src/tb``; kept out of the trace by ``flow/eco1/trace.vlt``,
+it builds, and run 035 measured the power ratios and the drop with the
+ECO'd cluster's own activity.

@@ -397,3 +397,14 @@ review or a failing test, named in its commit.
      - \-
      - \-
      - 034_release_1_2.rst
+   * - 035
+     - d8d1876 (before it was committed), run 032's files
+     - cluster (ECO 1)
+     - power ratios (5.2% / 32.6%) and drop (1.61% / 1.59%) with the ECO'd cluster's own activity; clock arrivals at TT; write fault of the patched bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 035_eco1_power.rst

@@ -20,7 +20,8 @@ end.*
 
 Release 1.2 is release 1.1's tile with the cluster after ECO 1, which adds
 the ITERATION_COUNT register (below). Each cluster figure comes from the
-ECO'd cluster (runs 032 and 033, made by the scripts of b25f6a7), each
+ECO'd cluster (runs 032 and 033, made by the scripts of b25f6a7, and run
+035, the power ratios and the drop check on the same files), each
 tile figure from run 027, one pass of
 `make signoff` from a clean checkout, whose tile both releases use; the
 last column names the run and the release. Timing is at SS (0.63 V, 100 C)
@@ -39,11 +40,11 @@ timing view in the kit.
 | throughput | at least 56.8 values a cycle | 56.89 | 033 (1.2, bench) |
 | skew in a tile | 80 ps | 53.3 ps at SS, 44.5 ps at TT, 39.4 ps at FF (own check, flat, in the routed cluster) | 033 (1.2) |
 | skew across the cluster | 100 ps | 89.4 ps at SS, 72.2 ps at TT, 66.5 ps at FF over the flat arrivals of all 24,978 registers (own check) | 033 (1.2) |
-| idle power | at most 15% of full load | release 1.1: 3.62 of 69.44 mW standard-cell power (5.2%); not measured again on the ECO'd cluster (below) | 027 (1.1) |
-| quarter-load power | at most 40% of full load | release 1.1: 22.61 mW (32.6%); not measured again on the ECO'd cluster (below) | 027 (1.1) |
+| idle power | at most 15% of full load | 3.63 of 69.48 mW standard-cell power (5.2%) on the ECO'd cluster; release 1.1: 3.62 of 69.44 mW (5.2%, run 027) | 035 (1.2) |
+| quarter-load power | at most 40% of full load | 22.63 mW (32.6%) on the ECO'd cluster; release 1.1: 22.61 mW (32.6%, run 027) | 035 (1.2) |
 | SRAM enable duty, quarter load | at most 10% | 6.25% (patched RTL bench and the ECO'd cluster's netlist) | 033 (1.2) |
 | SRAM enables in idle | none | none in 600 idle cycles (patched RTL bench and the ECO'd cluster's netlist) | 033 (1.2) |
-| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.61% on VDD, 1.59% on VSS (own check on the ECO'd cluster with release 1.1's workload activity as a stand-in; banks at 5 mW each: estimate) | 033 (1.2) |
+| static IR drop | 3% per rail at 1.25 x peak, tile plus top | 1.61% on VDD, 1.59% on VSS (own check on the ECO'd cluster with its own workload activity; banks at 5 mW each: estimate); release 1.1 the same | 035 (1.2) |
 | SLVT share | at most 25% | 0% (no SLVT cell is used) | 033 (1.2) |
 | tile DRC and LVS | clean | drc and lvs pass | 027 (1.1, 1.2) |
 | cluster DRC and LVS | clean | drc and lvs pass, with the bank as an empty cell (estimate) | 033 (1.2) |
@@ -61,8 +62,8 @@ Both levels are built from a clean checkout in one pass of `make signoff`
 register to the released cluster as a functional ECO (`make eco`, run 032):
 `signoff run signoff/ldpc_cluster_eco1.toml` gives SIGNOFF PASS (run 033),
 with `--release` as well (run 034), and our own checks and netlist
-simulations pass on the ECO'd cluster, except that its power ratios could
-not be measured (open items). The frozen sources still build release 1.1
+simulations pass on the ECO'd cluster, the power ratios and the drop check
+with its own activity included (run 035). The frozen sources still build release 1.1
 with `make signoff`. RTL is frozen at
 commit 1ab7996; the ECO's RTL change lives in `eco/iteration_count.patch`.
 
@@ -109,20 +110,15 @@ Closed:
 
 Open, and known weaknesses:
 
-- ECO 1: the power ratios and our drop check's activity were not measured
-  on the ECO'd cluster. Verilator stopped with an internal fault
-  (V3Localize, "AstVarRef not under function"; with -fno-localize another
-  internal fault) when it built the patched bench against the netlist with
-  SAIF tracing, so the idle and quarter-load ratios stand at release 1.1's
-  5.2% and 32.6%, and the drop check ran with release 1.1's workload
-  activity (1,774 pins unannotated). Sign-off's own power, from its
-  simulation of the patched bench, is 81.64 mW against release 1.1's 81.63.
 - ECO 1: eight endpoints hold 7.4 to 10 ps of slack at FF, below the flow's
   10 ps margin, on released nets that the ECO leaves alone; hold is met
   there and sign-off reads +7.4 ps at FF against release 1.1's +8.2 ps. The
-  tile clock pins arrive 8 ps later at SS than in release 1.1 (255.4 to
-  260.8 ps against 247.1 to 252.6 ps in the flow's report); the cause was not
-  established. The wrap of ITERATION_COUNT is covered by our own wrap bench
+  tile clock pins arrive 8.3 ps later at SS than in release 1.1 (255.4 to
+  260.8 ps against 247.1 to 252.6 ps in the flow's report). The cause: a new
+  read-data net (eco1_h295, one bit of ahb_hrdata) runs on the M5 track
+  beside the tile clock trunk's first net for about 30 um and adds 3.4 fF
+  of coupling to its 13.0 fF; the ECO's routing left no rule that keeps new
+  nets off the clock trunk's neighbour tracks. The wrap of ITERATION_COUNT is covered by our own wrap bench
   only, since the sign-off bench cannot reach 2^32 in its time and may not
   reach inside the design. The integration notes' clock table keeps run
   027's TT rows for the top's mean and the pins.
@@ -212,9 +208,17 @@ cluster). The commit, the runs and the ECO's figures:
   pins, pin order, outline and placement unchanged; equivalence with the
   patched synthesis. Our flat timing, skew, SLVT and layout checks, the scan
   shift, SRAM enable, BIST, tile clock and handshake simulations pass on the
-  ECO'd cluster, and the drop check passes with release 1.1's activity as a
-  stand-in; the power ratios were not measured again (Status, open items;
-  `runs/033_eco1_signoff.rst`, with each figure beside release 1.1's).
+  ECO'd cluster (`runs/033_eco1_signoff.rst`, with each figure beside
+  release 1.1's).
+- Run 035: the activity build of the patched bench on the ECO'd netlist,
+  which had stopped in Verilator in run 033 because the bench was traced,
+  builds with `flow/eco1/trace.vlt`; the power ratios are 5.2% idle and
+  32.6% at quarter load (3.63, 22.63 and 69.48 mW of standard cells), the
+  same as release 1.1's to the tenth, and our drop check with that
+  activity gives 1.61% on VDD and 1.59% on VSS. The clock arrivals at TT
+  and the cause of the later tile clock pins come from the same run
+  (`runs/035_eco1_power.rst`). Its reruns of `make eco-sims` and `make
+  eco-checks` were cut off when the machine stopped (run 036 below).
 - Run 034: `signoff run signoff/ldpc_tile.toml --release` (SIGNOFF PASS, 28 passed) and `signoff run signoff/ldpc_cluster_eco1.toml --release` (SIGNOFF PASS, 31 passed, record 22 of 22 figures) on the files of runs 027 and 032.
 - `make eco-handoff` writes the cluster's views from the ECO's files and
   `make eco-handoff-check` reads them back; the tile's views are release
@@ -222,10 +226,10 @@ cluster). The commit, the runs and the ECO's figures:
 - CI applies the patch to a copy and runs the patched bench and the wrap
   bench with its fault case (`make eco-bench eco-bench-fault`).
 
-Its known weaknesses are the ECO 1 rows of the open items above: the power
-ratios not measured again, the drop check on release 1.1's activity, eight
-endpoints below the flow's hold margin, the later tile clock pins, and the
-wrap covered by our own bench only. `make signoff` does not run ECO 1; `make
+Its known weaknesses are the ECO 1 rows of the open items above: eight
+endpoints below the flow's hold margin, the tile clock pins 8.3 ps later at
+SS through a new net's coupling to the clock trunk, and the wrap covered by
+our own bench only. `make signoff` does not run ECO 1; `make
 eco` and its own sign-off configuration do.
 
 ## Checks of our own
@@ -252,7 +256,7 @@ fail once on a bad input through its fault target.
 | power ratios of idle and quarter load, with the share of pins annotated | `make gls-power` | `make gls-power-fault` (scaled idle activity, seven tiles cut from the quarter run) |
 | replay of the power runs in Icarus for the top's activity | `make gls-activity` | `make gls-replay-fault` (a flipped output, a late window, a net missing from the dump) |
 | read-back of the hand-off views (link, pins, obstructions, SPEF annotation, SDC objects) | `make handoff-check` | `make handoff-check-fault` (a pin, an obstruction 2 um short, a SPEF net, an SDC port) |
-| ECO 1: the patched bench and ITERATION_COUNT across its wrap (started near 2^32 through the bench) | `make eco-bench` | `make eco-bench-fault` (a saturating counter) |
+| ECO 1: the patched bench and ITERATION_COUNT across its wrap (started near 2^32 through the bench) | `make eco-bench` | `make eco-bench-fault` (a saturating counter; ITERATION_COUNT storing written data, on the patched bench's registers run) |
 | ECO 1: the checks and simulations above on the ECO'd cluster | `make eco-checks eco-sims` | as above |
 
 `make own-checks`, `make own-checks-fault` and `make own-sims` run the
