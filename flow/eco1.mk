@@ -60,6 +60,7 @@ ECO1_COMMON := $(CLUSTER_ROUTE_COMMON) flow/eco1/load.tcl
 eco-edit: $(ECO1_CLUSTER)/1_edit.odb
 
 $(ECO1_CLUSTER)/edits.tcl: $(call eco1_stamps,$(ECO1)/synth.v $(ECO1_RELEASED)/final.v flow/eco1/edits.py)
+	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) flow/eco1/edits.py --patched $(ECO1)/synth.v --released $(ECO1_RELEASED)/final.v \
 	  --liberty $(CLUSTER_PLATFORM)/lib/NLDM --out $@
 
