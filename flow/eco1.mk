@@ -111,18 +111,19 @@ $(ECO1_CLUSTER)/reports/final.png: $(call eco1_stamps,$(ECO1_CLUSTER)/final.gds 
 
 # CLOCK ARRIVALS AT TT
 # The final stage reports SS and FF; the integration notes give TT too. The
-# same report on the released cluster stands beside it.
+# same report on the released cluster stands beside it. Both read the tile's
+# typical view, which make eco does not build.
 .PHONY: eco-clock-typical
 eco-clock-typical: $(ECO1_CLUSTER)/reports/clock_typical.txt $(ECO1)/released_clock_typical.txt
 
 $(ECO1_CLUSTER)/reports/clock_typical.txt: $(call eco1_stamps,$(ECO1_CLUSTER)/final.odb $(ECO1_CLUSTER)/final.spef \
-    flow/eco1/clock_typical.tcl $(ECO1_COMMON))
+    flow/eco1/clock_typical.tcl $(ECO1_COMMON) $(TILE_BUILD)/views/ldpc_tile_typical.lib)
 	CLOCK_REPORT=$@ $(ECO1_STAGE) flow/eco1/clock_typical.tcl > $(ECO1)/clock_typical.log 2>&1 || \
 	  { tail -20 $(ECO1)/clock_typical.log; exit 1; }
 	grep "^typical:" $@
 
 $(ECO1)/released_clock_typical.txt: $(call eco1_stamps,$(ECO1_RELEASED)/final.odb $(ECO1_RELEASED)/final.spef \
-    flow/eco1/clock_typical.tcl $(ECO1_COMMON))
+    flow/eco1/clock_typical.tcl $(ECO1_COMMON) $(TILE_BUILD)/views/ldpc_tile_typical.lib)
 	CLOCK_REPORT=$@ $(subst BUILD_DIR=$(ECO1_CLUSTER),BUILD_DIR=$(ECO1_RELEASED),$(ECO1_STAGE)) flow/eco1/clock_typical.tcl \
 	  > $(ECO1)/released_clock_typical.log 2>&1 || { tail -20 $(ECO1)/released_clock_typical.log; exit 1; }
 	grep "^typical:" $@
