@@ -152,7 +152,7 @@ ECO1_OVERRIDES = OWN=$(ECO1_OWN) GLS_BUILD=$(ECO1_OWN)/gls \
   OWN_CLUSTER_SPEF=$(ECO1_CLUSTER)/final.spef GLS_CLUSTER_DIR=$(ECO1_CLUSTER) \
   GLS_BENCH_FILES="$(ECO1_BENCH_FILES)" GLS_RTL="$(addprefix $(ECO1_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))"
 
-.PHONY: eco-checks eco-sims eco-signoff
+.PHONY: eco-checks eco-checks-fault eco-sims eco-signoff
 # The mutant half of gls-clocks-fault and gls-handshake-fault copy the RTL by
 # its frozen paths and compare the copy with rtl/, so they do not serve the
 # patched copy; the checks themselves are unchanged since release 1.1, where
@@ -166,7 +166,15 @@ eco-sims: eco
 eco-checks: eco
 	$(MAKE) --no-print-directory own-checks $(ECO1_OVERRIDES)
 
-eco-signoff: eco
+# The fault cases of our checks, on the ECO's files: each bad input is made
+# from the ECO'd cluster's database, netlist or power (the drop check's fault
+# scales the power that eco-checks wrote, so it runs after it).
+eco-checks-fault: eco
+	$(MAKE) --no-print-directory -k own-checks-fault $(ECO1_OVERRIDES)
+
+# The sign-off reads the tile's typical view too, which make eco does not
+# build.
+eco-signoff: eco tile-views
 	signoff run signoff/ldpc_cluster_eco1.toml
 
 # HAND-OFF OF THE ECO'D CLUSTER
