@@ -162,7 +162,9 @@ ECO1_SIMS := gls-models gls-scan-tile gls-scan-cluster gls-scan-fault gls-sram g
 eco-sims: eco
 	$(MAKE) --no-print-directory -k $(ECO1_SIMS) $(ECO1_OVERRIDES)
 
-# The drop check takes its activity from the simulations' workload run.
+# The drop check takes its activity from the simulations' workload run, so
+# eco-sims must have written it first; otherwise the check stops on the
+# missing file (runs 033 and 036).
 eco-checks: eco
 	$(MAKE) --no-print-directory own-checks $(ECO1_OVERRIDES)
 
