@@ -408,3 +408,14 @@ review or a failing test, named in its commit.
      - \-
      - \-
      - 035_eco1_power.rst
+   * - 036
+     - d8d1876 to f8fa85a, clean build on a new machine
+     - both (release 1.2)
+     - ``make eco`` from an empty build: tile, released cluster and ECO 1 reproduce runs 027 and 032; own checks and simulations pass; cluster sign-off FAIL on levels and record (the tile's last report was a partial run)
+     - +24.5
+     - 0
+     - +7.4
+     - \-
+     - 0
+     - \-
+     - 036_clean_rebuild.rst

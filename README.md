@@ -21,7 +21,8 @@ end.*
 Release 1.2 is release 1.1's tile with the cluster after ECO 1, which adds
 the ITERATION_COUNT register (below). Each cluster figure comes from the
 ECO'd cluster (runs 032 and 033, made by the scripts of b25f6a7, and run
-035, the power ratios and the drop check on the same files), each
+035, the power ratios and the drop check on the same files; run 036 built
+them again from a clean checkout with the same figures), each
 tile figure from run 027, one pass of
 `make signoff` from a clean checkout, whose tile both releases use; the
 last column names the run and the release. Timing is at SS (0.63 V, 100 C)
@@ -220,6 +221,19 @@ cluster). The commit, the runs and the ECO's figures:
   (`runs/035_eco1_power.rst`). Its reruns of `make eco-sims` and `make
   eco-checks` were cut off when the machine stopped (run 036 below).
 - Run 034: `signoff run signoff/ldpc_tile.toml --release` (SIGNOFF PASS, 28 passed) and `signoff run signoff/ldpc_cluster_eco1.toml --release` (SIGNOFF PASS, 31 passed, record 22 of 22 figures) on the files of runs 027 and 032.
+- Run 036: on a new machine with an empty build folder, `make eco` built
+  the tile, the released cluster and ECO 1 again from the committed files
+  (about 4 h 10 min at 8 threads), after two fixes to the ECO's make rules
+  that a clean build needed (a missing folder; the tile's typical view,
+  which the ECO's TT clock report and its sign-off read). Each stage's
+  figures equal those of runs 027 and 032, and the power ratios, drop,
+  flat timing, skew, SLVT, layout, scan, SRAM enable, BIST and tile clock
+  checks, the simulations' and our checks' fault cases gave run 033's and
+  035's figures again. Its sign-off of the ECO'd cluster gave SIGNOFF FAIL
+  on two checks, levels and record, because the tile's last sign-off report
+  was a partial run of drc and lvs alone; drc, lvs, frozen, equiv and the
+  other 25 checks passed. A full tile sign-off and the cluster's again are
+  open; run 034 stands for the release (`runs/036_clean_rebuild.rst`).
 - `make eco-handoff` writes the cluster's views from the ECO's files and
   `make eco-handoff-check` reads them back; the tile's views are release
   1.1's.
@@ -257,7 +271,7 @@ fail once on a bad input through its fault target.
 | replay of the power runs in Icarus for the top's activity | `make gls-activity` | `make gls-replay-fault` (a flipped output, a late window, a net missing from the dump) |
 | read-back of the hand-off views (link, pins, obstructions, SPEF annotation, SDC objects) | `make handoff-check` | `make handoff-check-fault` (a pin, an obstruction 2 um short, a SPEF net, an SDC port) |
 | ECO 1: the patched bench and ITERATION_COUNT across its wrap (started near 2^32 through the bench) | `make eco-bench` | `make eco-bench-fault` (a saturating counter; ITERATION_COUNT storing written data, on the patched bench's registers run) |
-| ECO 1: the checks and simulations above on the ECO'd cluster | `make eco-checks eco-sims` | as above |
+| ECO 1: the checks and simulations above on the ECO'd cluster | `make eco-checks eco-sims` | `make eco-checks-fault` (the bad inputs of `own-checks-fault`, made from the ECO'd files), and the simulations' fault cases in `make eco-sims` |
 
 `make own-checks`, `make own-checks-fault` and `make own-sims` run the
 layout, timing and simulation groups. The netlist simulations use our own
@@ -289,8 +303,8 @@ you like.
 | `make handoff` | the integration views in `build/handoff` from the final databases, without running a stage (`doc/integration.rst`) |
 | `make handoff-check`, `make handoff-check-fault` | read-back of those views, and its fault cases |
 | `make eco` | ECO 1 on the final cluster of `make signoff` (built first where it is missing): the patched copy, its synthesis and the edit, route, hold and finish stages in `build/eco1` |
-| `signoff run signoff/ldpc_cluster_eco1.toml` | sign-off of the ECO'd cluster against the released one |
-| `make eco-checks`, `make eco-sims`, `make eco-handoff`, `make eco-handoff-check` | our checks, the netlist simulations and the hand-off views of the ECO'd cluster |
+| `make eco-signoff`, or `signoff run signoff/ldpc_cluster_eco1.toml` after `make eco tile-views` | sign-off of the ECO'd cluster against the released one; it reads the tile's typical view, which `make eco` does not build |
+| `make eco-checks`, `make eco-checks-fault`, `make eco-sims`, `make eco-handoff`, `make eco-handoff-check` | our checks and their fault cases, the netlist simulations and the hand-off views of the ECO'd cluster |
 | `signoff run signoff/ldpc_tile.toml --release`, `signoff run signoff/ldpc_cluster.toml --release` | the release bars on the built files |
 
 Documents: `doc/spec.rst` (the specification), `doc/interface.rst` (ports,
