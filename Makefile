@@ -64,6 +64,7 @@ xcheck-fault:
 -include flow/cluster.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
+-include flow/eco2.mk
 
 # OWN CHECKS AND SIMULATIONS
 # What the sign-off command does not measure, each with a -fault target.

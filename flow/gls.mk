@@ -269,6 +269,16 @@ define gls_clocks_run
 	cat $(GLS_CLOCKS_FAULT)/$(1)/check.log
 endef
 
+# The mutant halves copy the RTL that the run names (GLS_RTL: the frozen
+# sources, or a patched copy of them) under the same paths, and change the
+# copy of the file that they mutate.
+GLS_RTL_CLUSTER = $(filter %/ldpc_cluster.sv,$(GLS_RTL))
+GLS_RTL_HANDSHAKE = $(filter %/ldpc_handshake.sv,$(GLS_RTL))
+define gls_copy_rtl
+	test -n "$(GLS_RTL_CLUSTER)" -a -n "$(GLS_RTL_HANDSHAKE)"
+	for file in $(GLS_RTL); do mkdir -p $(1)/$$(dirname $$file) && cp $$file $(1)/$$file || exit 1; done
+endef
+
 gls-clocks-fault: $(GLS_CLUSTER_NETLIST) $(GLS_BENCH_FILES) $(GLS_CELLS) $(GLS_RTL)
 	rm -rf $(GLS_CLOCKS_FAULT)
 	mkdir -p $(GLS_CLOCKS_FAULT)/netlist $(GLS_CLOCKS_FAULT)/rtl $(GLS_CLOCKS_FAULT)/mutant/rtl
@@ -282,11 +292,11 @@ gls-clocks-fault: $(GLS_CLUSTER_NETLIST) $(GLS_BENCH_FILES) $(GLS_CELLS) $(GLS_R
 	$(call gls_clocks_run,rtl,$(GLS_RTL))
 	test "$$(cat $(GLS_CLOCKS_FAULT)/rtl/status)" = 0
 
-	cp $(GLS_RTL) $(GLS_CLOCKS_FAULT)/mutant/rtl/
+	$(call gls_copy_rtl,$(GLS_CLOCKS_FAULT)/mutant)
 	sed -i -e "s/^      load_hold <= '0;/      load_hold <= 24'h008000;/" \
 	  -e 's/^      load_hold <= load_hold_next;/      load_hold <= load_hold_next | 24'"'"'h008000;/' \
-	  $(GLS_CLOCKS_FAULT)/mutant/rtl/ldpc_cluster.sv
-	test "$$(diff rtl/ldpc_cluster.sv $(GLS_CLOCKS_FAULT)/mutant/rtl/ldpc_cluster.sv | grep -c '^>')" = 2
+	  $(GLS_CLOCKS_FAULT)/mutant/$(GLS_RTL_CLUSTER)
+	test "$$(diff $(GLS_RTL_CLUSTER) $(GLS_CLOCKS_FAULT)/mutant/$(GLS_RTL_CLUSTER) | grep -c '^>')" = 2
 	$(call gls_clocks_run,mutant,$(addprefix $(GLS_CLOCKS_FAULT)/mutant/,$(GLS_RTL)))
 	test "$$(cat $(GLS_CLOCKS_FAULT)/mutant/status)" = 1
 	test "$$(grep -c '^FAIL  ' $(GLS_CLOCKS_FAULT)/mutant/check.log)" = 1
@@ -322,11 +332,10 @@ GLS_HANDSHAKE_FAULT := $(GLS_BUILD)/handshake_fault
 
 gls-handshake-fault: $(GLS_HANDSHAKE_FILES) $(GLS_CELLS) $(GLS_RTL)
 	rm -rf $(GLS_HANDSHAKE_FAULT)
-	mkdir -p $(GLS_HANDSHAKE_FAULT)/rtl
-	cp $(GLS_RTL) $(GLS_HANDSHAKE_FAULT)/rtl/
+	$(call gls_copy_rtl,$(GLS_HANDSHAKE_FAULT))
 	sed -i 's/^    assign source_settled = (source_wait == .*;$$/    assign source_settled = 1'"'"'b1;/' \
-	  $(GLS_HANDSHAKE_FAULT)/rtl/ldpc_handshake.sv
-	test "$$(diff rtl/ldpc_handshake.sv $(GLS_HANDSHAKE_FAULT)/rtl/ldpc_handshake.sv | grep -c '^>')" = 1
+	  $(GLS_HANDSHAKE_FAULT)/$(GLS_RTL_HANDSHAKE)
+	test "$$(diff $(GLS_RTL_HANDSHAKE) $(GLS_HANDSHAKE_FAULT)/$(GLS_RTL_HANDSHAKE) | grep -c '^>')" = 1
 	$(call gls_handshake_runs,$(GLS_HANDSHAKE_FAULT),$(addprefix $(GLS_HANDSHAKE_FAULT)/,$(GLS_RTL)),resets:4 resets:5)
 	if $(PYTHON_EXE) tests/crossings/handshake_check.py $(GLS_HANDSHAKE_FAULT)/resets_4.log $(GLS_HANDSHAKE_FAULT)/resets_5.log \
 	  > $(GLS_HANDSHAKE_FAULT)/check.log; then \
