@@ -1487,3 +1487,115 @@ without loads, and the router stopped on their outputs (DRT-0222, a pin
 that no guide visits). In the second, with the groups after those buffers,
 the router converged to no markers but left the new nets unrouted, since
 they had no guides.
+
+ECO 2 on ECO 1's cluster: the clock tree's neighbour tracks
+===========================================================
+
+ECO 1's incremental route put the new read-data net ``eco1_h295`` on the M5
+track beside the tile clock trunk's first net (``tile_clock_root_net``) for
+about 30 um. In ECO 1's extraction that adds 3.36 fF of coupling to the
+net's 13.0 fF, and the tile clock pins arrive 8.3 ps later at SS than in
+release 1.1 (run 035). ECO 2 repairs that in metal alone, on ECO 1's final
+database, since the block has been handed to integration. ``make eco2`` runs
+these stages (building ECO 1 first where it is missing), each saving its
+result in ``build/eco2/ldpc_cluster``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Stage
+     - Script
+     - Work
+   * - find
+     - ``flow/eco2/wires.tcl``, ``flow/eco2/find.py``,
+       ``flow/eco2/coupling.py``
+     - the routing of every net in release 1.1's and ECO 1's final
+       databases; the nets that ECO 1 routed again; their coupling to the
+       clock tree's nets in ECO 1's extraction; the nets above the threshold
+       (``nets.txt``)
+   * - route
+     - ``flow/eco2/route.tcl``, ``flow/eco2/shapes.py``,
+       ``flow/eco2/blockages.py``
+     - the nets at risk added (ECO routing), their wires removed, the
+       incremental global route, blockages on the clock tree's neighbour
+       tracks along their guides, the detailed route, the blockages removed
+       (``1_route.odb``)
+   * - extract
+     - ``flow/eco2/extract.tcl``
+     - the final database, netlist and parasitics, and the report at SS and
+       FF
+   * - stream
+     - ``flow/ldpc_cluster/stream.py``, ``flow/common/route_picture.py``
+     - GDS and picture
+
+The route stage stops if any cell was added, removed, moved, resized or
+changed its status, filler included, or if the routing of any clock tree net
+differs from ECO 1's; it compares every cell and every net's routing before
+and after.
+
+Which nets
+----------
+
+ECO 1's records name the 484 nets that its edit changed (``eco_nets.txt``)
+but not the nets that it routed again for their pins at risk. The find stage
+therefore compares the routing of every net in release 1.1's final database
+with ECO 1's (a digest of each wire's points, vias and layers,
+``flow/eco2/digest.tcl``): a net that is new or whose routing differs was
+routed again by ECO 1. ECO 1's own list must lie within that set, or the
+stage stops. The clock tree's nets are the nets of type CLOCK in the
+database. Coupling is read from the parasitics of ECO 1's final database (the
+flow's one extraction, which every corner reads): the capacitors between a
+net and a clock tree net, each counted once.
+
+The threshold comes from the arrival that the tile clock pins may lose. The
+target allows them 1 ps against release 1.1 at each corner. In run 035 the
+trunk's first net grew by 3.4 fF and the pins arrived 8.3 ps later at SS:
+2.4 ps for each fF on that net. It drives all eight tile clock pins through
+the longest wires of the tree, so no clock net moves the pins more for each
+fF. The 1 ps thus allows 0.41 fF on that net. In ECO 1's extraction three
+nets that ECO 1 routed couple to it (``eco1_h295`` 3.36 fF, ``net4123``
+0.76 fF, ``eco1_n109`` 0.47 fF), so each may bring a third of that, 0.14 fF;
+the threshold is 0.1 fF (``flow/eco2/settings.mk``). Three nets at the
+threshold on that net cost 0.7 ps.
+
+Closing the neighbour tracks
+----------------------------
+
+The tracks are closed by blockages, made for the route alone and removed
+after it, not by a spacing rule on the clock nets. A non-default spacing
+rule on a clock net applies to every wire beside it, the released wires on
+its neighbour tracks too; the router would take those for violations and
+repair them by routing released nets, or the clock nets, again. Blockages
+stand only where a track is free and bind only the nets being routed.
+
+How far: the extraction rules' coupling to a neighbour ends at 0.24 um edge
+to edge on M4 and M5 and at 0.288 um on M6 and M7. Closing only the nearest
+track would leave the next one at 45% of the coupling for each um on M5
+(0.051 against 0.113 fF/um), so a 30 um run such as ``eco1_h295``'s would
+still couple 1.5 fF. Every track whose wire would lie closer to a clock
+wire than that reach is closed: five tracks on each side on M4 to M7.
+
+Where: on the clock tree's routing layers, M4 to M7 (``min_clock_layer`` to
+``max_routing_layer``); below M4 the tree has only its via stacks to the
+sinks, and the routed nets' pin access stays as ECO 1's. Blockages are cut
+back so that the router sees no violation against a wire that stays
+(``flow/eco2/blockages.py``): from the clock wire by the spacing that its
+net's rule asks for (double spacing for the tree's nets with a non-default
+rule), from every other shape by the layer's spacing (0.072 um beside a
+shape wider than a wire) and two pitches along the track, from the
+neighbour tracks of every line end, where the end-of-line keep-out reaches,
+and from the routed nets' pins by 0.5 um. They stand only within 1 um of the
+routed nets' global-route guides, where the detailed router may go. The
+global route itself is that of ECO 1 (the same layers and adjustment) and
+does not see the blockages, which take a few tracks of a routing cell.
+
+Rule for later ECOs
+-------------------
+
+Every ECO route closes the clock tree's neighbour tracks to the nets that it
+routes, as ECO 2's route stage does (``flow/eco2/shapes.py`` and
+``flow/eco2/blockages.py`` between the global and the detailed route), so
+that no ECO loads the released tree. Our coupling check (``make
+eco2-coupling``) then finds no net that an ECO routed above the threshold to
+a clock tree net in the final extraction.

@@ -1,21 +1,27 @@
 """Blockages that close the clock tree's neighbour tracks to an ECO route.
 
-Usage: blockages.py SHAPES RULES OUT   (run with $PYTHON_EXE, which has klayout)
+Usage: blockages.py SHAPES RULES GUIDES OUT   (run with $PYTHON_EXE, which has klayout)
 
 SHAPES is the file that flow/eco2/shapes.py writes; RULES the extraction
-rules file (OpenRCX) of the kit. On each layer of SHAPES, every track whose
+rules file (OpenRCX) of the kit; GUIDES the routed nets' global-route guides,
+one a line as LAYER X1 Y1 X2 Y2 NET. On each layer of SHAPES, every track whose
 wire would lie closer to a clock tree wire than the distance at which the
 extraction rules' coupling to a neighbour ends gets a blockage along that
 wire, one track wide. A blockage is cut back:
 - from the clock wire itself, by the spacing that the clock net's rule asks
   for (its non-default rule, where it has one), so that it stands where a
-  legal neighbour wire could;
+  legal neighbour wire could (a blockage that touches the cut-back edge keeps
+  exactly that spacing);
 - from every other shape on the layer (wires, via enclosures, special wires,
   blocks), by the layer's spacing across the track (the wide-metal spacing for
-  a shape wider than a wire) and by two track pitches along it, so that the
-  router sees no violation between a blockage and a wire that stays;
+  a shape wider than a wire) and by two track pitches along it, and from the
+  neighbour tracks of each end of a shape (a clock wire's too) for two pitches
+  beyond it and one back, where the layer's end-of-line keep-out reaches, so
+  that the router sees no violation between a blockage and a wire that stays;
 - from the pins of the nets that the ECO routes, by PIN_MARGIN, so that their
   access stays as it is.
+Blockages stand only within GUIDE_MARGIN of the routed nets' guides, where
+the detailed router may take them; elsewhere they would only slow it.
 Writes OUT with one line a blockage, LAYER X1 Y1 X2 Y2 in database units,
 and prints the closed length and the share of each layer's area. Stops on a
 layer that the rules do not describe.
@@ -26,6 +32,7 @@ import sys
 import klayout.db as kdb
 
 PIN_MARGIN = 500          # nm around the routed nets' pins
+GUIDE_MARGIN = 1000       # nm around the routed nets' global-route guides
 WIDE_SPACING = 72         # nm, the layers' spacing to a wire wider than the minimum
 
 
@@ -64,12 +71,25 @@ def coupling_reach(rules, metal):
     return round(beyond[0] * 1000)
 
 
+def end_zones(box, horizontal, step, width, spacing):
+    """The neighbour tracks beside each end of a shape: two pitches beyond the
+    end and one back, across to the far side of the neighbour track."""
+    a1, a2, c1, c2 = (box.left, box.right, box.bottom, box.top) if horizontal else \
+        (box.bottom, box.top, box.left, box.right)
+    side = spacing + width + 1
+    zones = kdb.Region()
+    for lo, hi in ((a1 - 2 * step, a1 + step), (a2 - step, a2 + 2 * step)):
+        zones.insert(kdb.Box(lo, c1 - side, hi, c2 + side) if horizontal else kdb.Box(c1 - side, lo, c2 + side, hi))
+    return zones
+
+
 def main():
-    shapes_path, rules, out_path = sys.argv[1:4]
+    shapes_path, rules, guides_path, out_path = sys.argv[1:5]
     tracks = {}
     clocks = {}
     others = {}
     pins = kdb.Region()
+    reach_boxes = kdb.Region()
     for line in open(shapes_path):
         f = line.split()
         if f[0] == 'track':
@@ -80,9 +100,19 @@ def main():
             others.setdefault(f[1], []).append(kdb.Box(*map(int, f[2:6])))
         elif f[0] == 'pin':
             pins.insert(kdb.Box(*map(int, f[2:6])))
+        elif f[0] == 'net':
+            pass
         else:
             sys.exit(f'blockages: unread line: {line.strip()}')
     pins = pins.sized(PIN_MARGIN)
+    for line in open(guides_path):
+        f = line.split()
+        if len(f) != 6:
+            sys.exit(f'blockages: unread guide: {line.strip()}')
+        reach_boxes.insert(kdb.Box(*map(int, f[1:5])))
+    if reach_boxes.is_empty():
+        sys.exit(f'blockages: no guide in {guides_path}')
+    reach_boxes = reach_boxes.sized(GUIDE_MARGIN)
     out = open(out_path, 'w')
     total = 0
     for name, (direction, origin, step, count, width, spacing) in tracks.items():
@@ -95,7 +125,7 @@ def main():
             # Along and across the layer's direction.
             a1, a2, c1, c2 = (box.left, box.right, box.bottom, box.top) if horizontal else \
                 (box.bottom, box.top, box.left, box.right)
-            keep_box = (a1 - 2 * step, a2 + 2 * step, c1 - clock_spacing + 1, c2 + clock_spacing - 1)
+            keep_box = (a1 - 2 * step, a2 + 2 * step, c1 - clock_spacing, c2 + clock_spacing)
             if a2 - a1 < c2 - c1:
                 # A jog across the layer's direction: kept clear, no tracks.
                 pass
@@ -112,14 +142,16 @@ def main():
                     strips.insert(kdb.Box(s[0], s[2], s[1], s[3]) if horizontal else kdb.Box(s[2], s[0], s[3], s[1]))
             k1, k2, k3, k4 = keep_box
             keep.insert(kdb.Box(k1, k3, k2, k4) if horizontal else kdb.Box(k3, k1, k4, k2))
+            keep.insert(end_zones(box, horizontal, step, width, max(spacing, clock_spacing)))
         blocked = kdb.Region()
         for box in others.get(name, []):
             across = box.height() if horizontal else box.width()
-            side = (WIDE_SPACING if across > width else spacing) - 1
+            side = WIDE_SPACING if across > width else spacing
             grown = kdb.Box(box.left - 2 * step, box.bottom - side, box.right + 2 * step, box.top + side) if horizontal \
                 else kdb.Box(box.left - side, box.bottom - 2 * step, box.right + side, box.top + 2 * step)
             blocked.insert(grown)
-        closed = (strips - keep - blocked - pins).merged()
+            blocked.insert(end_zones(box, horizontal, step, width, spacing))
+        closed = ((strips & reach_boxes) - keep - blocked - pins).merged()
         length = 0
         area = 0
         for polygon in closed.each():

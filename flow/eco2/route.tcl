@@ -67,31 +67,7 @@ puts $list [join [lsort [dict keys $routed]] \n]
 close $list
 puts "eco2_route: $picked nets picked, [dict size $at_risk] nets for pins at risk, [dict size $routed] nets to route"
 
-# BLOCKAGES
-# On the layers of the clock tree's routing, every track closer to a clock
-# wire than the extraction's coupling reach is closed to the routed nets.
-set layers {}
-set on 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getName] eq $min_clock_layer} { set on 1 }
-  if {$on && [$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }
-  if {[$layer getName] eq $max_routing_layer} break
-}
-exec env SHAPES_DATABASE=$start SHAPES_NETS=$build/routed.txt SHAPES_LAYERS=$layers SHAPES_OUT=$build/shapes.txt \
-  openroad -python -no_init flow/eco2/shapes.py >@ stdout 2>@ stderr
-exec $::env(PYTHON_EXE) flow/eco2/blockages.py $build/shapes.txt $platform/rcx_patterns.rules $build/blockages.txt \
-  >@ stdout 2>@ stderr
-set tech [ord::get_db_tech]
-set obstructions {}
-set file [open $build/blockages.txt r]
-foreach line [split [string trim [read $file]] \n] {
-  lassign $line name x1 y1 x2 y2
-  lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2]
-}
-close $file
-puts "eco2_route: [llength $obstructions] blockages on $layers"
-
-# ROUTE
+# GLOBAL ROUTE
 # As ECO 1 routed: the same layers and global-route adjustment, the routed
 # nets' wires removed between the incremental global route's start and end.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -105,7 +81,54 @@ dict for {name net} $routed {
   }
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco2_route.rpt
-detailed_route -output_drc $build/reports/eco2_route_drc.rpt -verbose 1
+
+# BLOCKAGES
+# On the layers of the clock tree's routing, every track closer to a clock
+# wire than the extraction's coupling reach is closed to the routed nets,
+# near their guides. The shapes are read from the starting database, whose
+# wires, apart from the routed nets', are the session's.
+set layers {}
+set on 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getName] eq $min_clock_layer} { set on 1 }
+  if {$on && [$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }
+  if {[$layer getName] eq $max_routing_layer} break
+}
+set file [open $build/guides.txt w]
+set guides 0
+dict for {name net} $routed {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $file "[[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name"
+    incr guides
+  }
+}
+close $file
+if {$guides == 0} {
+  error "eco2_route: the routed nets have no guides"
+}
+exec env SHAPES_DATABASE=$start SHAPES_DEF=[file rootname $start].def SHAPES_NETS=$build/routed.txt SHAPES_LAYERS=$layers SHAPES_OUT=$build/shapes.txt \
+  openroad -python -no_init flow/eco2/shapes.py >@ stdout 2>@ stderr
+exec $::env(PYTHON_EXE) flow/eco2/blockages.py $build/shapes.txt $platform/rcx_patterns.rules $build/guides.txt \
+  $build/blockages.txt >@ stdout 2>@ stderr
+set tech [ord::get_db_tech]
+set obstructions {}
+set file [open $build/blockages.txt r]
+# Each blockage is one track wide and takes the layer's minimum width as its
+# design-rule width, so that the router asks the spacing of a wire of that
+# width beside it; without one it takes a blockage for wide metal.
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line name x1 y1 x2 y2
+  set layer [$tech findLayer $name]
+  set obstruction [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+  $obstruction setEffectiveWidth [$layer getWidth]
+  lappend obstructions $obstruction
+}
+close $file
+puts "eco2_route: $guides guides, [llength $obstructions] blockages on $layers"
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/eco2_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 if {![design_is_routed -verbose]} {
   write_db $build/eco2_route_unrouted.odb
   error "eco2_route: unrouted nets after the ECO route"

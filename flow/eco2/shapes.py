@@ -1,8 +1,12 @@
 """Shapes for the ECO route's blockages, from a database (openroad -python).
 
-Environment: SHAPES_DATABASE (the database), SHAPES_NETS (the nets that the
-ECO routes, one name a line), SHAPES_LAYERS (the layers to write, by name),
-SHAPES_OUT (the file written).
+Environment: SHAPES_DATABASE (the database), SHAPES_DEF (the same design
+written as DEF), SHAPES_NETS (the nets that the ECO routes, one name a line),
+SHAPES_LAYERS (the layers to write, by name), SHAPES_OUT (the file written).
+
+The wires' patches (a RECT in a wire) are read from the DEF, since the
+database's path iterator leaves them out and its decoder gives their offsets
+only through output arguments.
 
 Writes one line a shape, in database units:
   track LAYER DIRECTION ORIGIN STEP COUNT WIDTH SPACING
@@ -13,11 +17,13 @@ Writes one line a shape, in database units:
   other LAYER X1 Y1 X2 Y2                   any other wire, via cut enclosure,
                                             special wire, or a block's footprint
   pin LAYER X1 Y1 X2 Y2 NET                 the box of a routed net's pin
+  net X1 Y1 X2 Y2 NET                       the box around a routed net's pins
 A net's type is the database's (CLOCK for the clock tree). The wires of the
 routed nets are left out, since the ECO removes them. Stops on a via or
 shape it cannot read.
 """
 import os
+import re
 import sys
 
 import odb
@@ -28,6 +34,7 @@ block = db.getChip().getBlock()
 tech = db.getTech()
 layers = os.environ['SHAPES_LAYERS'].split()
 routed = {l.strip() for l in open(os.environ['SHAPES_NETS']) if l.strip()}
+plain_routed = {n.replace('\\', '') for n in routed}
 out = open(os.environ['SHAPES_OUT'], 'w')
 wanted = set(layers)
 counts = {'clock': 0, 'other': 0, 'pin': 0}
@@ -55,6 +62,15 @@ for name in layers:
     origin, count, step = (grid.getGridPatternY(0) if horizontal else grid.getGridPatternX(0))
     out.write(f'track {name} {"H" if horizontal else "V"} {origin} {step} {count} {layer.getWidth()} {layer.getSpacing()}\n')
 
+def clock_spacing(net, layer):
+    """The spacing that a clock net's rule asks for on a layer."""
+    spacing = layer.getSpacing()
+    rule = net.getNonDefaultRule()
+    if rule is not None and rule.getLayerRule(layer) is not None:
+        spacing = max(spacing, rule.getLayerRule(layer).getSpacing())
+    return spacing
+
+
 found = set()
 for net in block.getNets():
     name = net.getName()
@@ -66,13 +82,14 @@ for net in block.getNets():
                 put('other', box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
         continue
     clock = net.getSigType() == 'CLOCK'
-    rule = net.getNonDefaultRule()
     if name in routed:
         found.add(name)
         if clock:
             sys.exit(f'shapes: routed net {name} is a clock tree net')
+        boxes = []
         for iterm in net.getITerms():
             box = iterm.getBBox()
+            boxes.append(box)
             for mpin in iterm.getMTerm().getMPins():
                 for geometry in mpin.getGeometry():
                     layer = geometry.getTechLayer()
@@ -82,8 +99,13 @@ for net in block.getNets():
         for bterm in net.getBTerms():
             for bpin in bterm.getBPins():
                 for box in bpin.getBoxes():
+                    boxes.append(box)
                     out.write(f'pin {box.getTechLayer().getName()} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {name}\n')
                     counts['pin'] += 1
+        if not boxes:
+            sys.exit(f'shapes: routed net {name} has no pins')
+        out.write(f'net {min(b.xMin() for b in boxes)} {min(b.yMin() for b in boxes)} '
+                  f'{max(b.xMax() for b in boxes)} {max(b.yMax() for b in boxes)} {name}\n')
         continue
     wire = net.getWire()
     if wire is None:
@@ -110,10 +132,8 @@ for net in block.getNets():
                 if layer is None:
                     sys.exit(f'shapes: a segment of {name} without a layer')
                 if clock:
-                    spacing = layer.getSpacing()
-                    if rule is not None and rule.getLayerRule(layer) is not None:
-                        spacing = max(spacing, rule.getLayerRule(layer).getSpacing())
-                    put('clock', layer.getName(), s.xMin(), s.yMin(), s.xMax(), s.yMax(), f'{name} {spacing}')
+                    put('clock', layer.getName(), s.xMin(), s.yMin(), s.xMax(), s.yMax(),
+                        f'{name} {clock_spacing(net, layer)}')
                 else:
                     put('other', layer.getName(), s.xMin(), s.yMin(), s.xMax(), s.yMax())
 
@@ -135,8 +155,51 @@ for inst in block.getInsts():
     for layer in sorted(used):
         put('other', layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
+# Patches: in the NETS section, a RECT ( dx1 dy1 dx2 dy2 ) after a point on a
+# layer (after TAPER, TAPERRULE, STYLE or MASK where the DEF gives them). A
+# clock tree net's patches count as its wires; a routed net's go with its
+# wires.
+patch = re.compile(r'(?:NEW|ROUTED|FIXED)\s+(\S+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+|MASK\s+\d+))*\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)')
+in_nets = False
+net_name = None
+patches = 0
+with open(os.environ['SHAPES_DEF']) as def_file:
+    for line in def_file:
+        text = line.strip()
+        if text.startswith('NETS '):
+            in_nets = True
+            continue
+        if text.startswith('END NETS'):
+            break
+        if not in_nets:
+            continue
+        if text.startswith('- '):
+            net_name = text.split()[1]
+        if 'RECT' not in text:
+            continue
+        m = patch.search(text)
+        if m is None:
+            sys.exit(f'shapes: unread patch in {net_name}: {text}')
+        layer, x, y, dx1, dy1, dx2, dy2 = m.group(1), *map(int, m.groups()[1:])
+        if net_name.replace('\\', '') in plain_routed:
+            continue
+        if layer in wanted:
+            net = block.findNet(net_name.replace('\\', ''))
+            if net is None:
+                net = block.findNet(net_name)
+            if net is None:
+                sys.exit(f'shapes: the DEF names net {net_name}, which the database lacks')
+            if net.getSigType() == 'CLOCK':
+                put('clock', layer, x + dx1, y + dy1, x + dx2, y + dy2, f'{net.getName()} {clock_spacing(net, tech.findLayer(layer))}')
+            else:
+                put('other', layer, x + dx1, y + dy1, x + dx2, y + dy2)
+            patches += 1
+if not in_nets:
+    sys.exit('shapes: the DEF has no NETS section')
+
 missing = routed - found
 if missing:
     sys.exit(f'shapes: {len(missing)} routed nets not in the database, first {sorted(missing)[:5]}')
 out.close()
-print(f'shapes: {counts["clock"]} clock segments, {counts["other"]} other shapes, {counts["pin"]} pin boxes of {len(routed)} routed nets')
+print(f'shapes: {counts["clock"]} clock segments, {counts["other"]} other shapes ({patches} patches from the DEF), '
+      f'{counts["pin"]} pin boxes of {len(routed)} routed nets')

@@ -163,7 +163,7 @@ Open, and known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its design, constraints and flow
+Release 1.0 is commit 49572ac. Its design, constraints and flow
 files are those of 154fe5e, and it records run 027 (one pass of `make
 signoff` from a clean checkout) and run 028, which signs it off: `signoff
 run signoff/ldpc_tile.toml --release` and `signoff run
@@ -178,7 +178,7 @@ failed setup at SS by 4.8 ps on one port path (closed since, above).
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. The design and the layout are
+Release 1.1 is commit 765c825. The design and the layout are
 those of release 1.0 (run 027's files). It adds the flat check's reference
 registers, the cell model, tile clock and handshake checks, and the
 hand-off abstract obstructed over the whole die. Run 030 ran `make signoff`
@@ -187,7 +187,7 @@ signs it off with `--release` at both levels.
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`; the ECO's layout came from the
+Release 1.2 is commit 6c953f3; the ECO's layout came from the
 scripts of b25f6a7 (runs 032 to 034). It is release 1.1's tile with the
 cluster after ECO 1, which adds ITERATION_COUNT (0x2C, read-only): the sum
 of out_status[3:0] over the frames released on out_*, counted with
