@@ -23,8 +23,13 @@ bench:
 	signoff run signoff/ldpc_cluster.toml --only lock,design,bench --out build/checks/cluster_bench
 	signoff run signoff/ldpc_tile.toml --only lock,design,bench --out build/checks/tile_bench
 
-mutants:
+mutants: mutants-cluster mutants-tile
+
+.PHONY: mutants-cluster mutants-tile
+mutants-cluster:
 	signoff run signoff/ldpc_cluster.toml --only mutants -j $(THREADS) --out build/checks/cluster_mutants
+
+mutants-tile:
 	signoff run signoff/ldpc_tile.toml --only mutants -j $(THREADS) --out build/checks/tile_mutants
 
 coverage:

@@ -100,7 +100,7 @@ def main():
             others.setdefault(f[1], []).append(kdb.Box(*map(int, f[2:6])))
         elif f[0] == 'pin':
             pins.insert(kdb.Box(*map(int, f[2:6])))
-        elif f[0] == 'net':
+        elif f[0] in ('net', 'patch'):
             pass
         else:
             sys.exit(f'blockages: unread line: {line.strip()}')

@@ -67,6 +67,78 @@ puts $list [join [lsort [dict keys $routed]] \n]
 close $list
 puts "eco2_route: $picked nets picked, [dict size $at_risk] nets for pins at risk, [dict size $routed] nets to route"
 
+# SHAPES
+# The starting database's shapes for the blockages, and the clock tree nets'
+# wire patches (flow/eco2/shapes.py), read before anything changes.
+set layers {}
+set on 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getName] eq $min_clock_layer} { set on 1 }
+  if {$on && [$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }
+  if {[$layer getName] eq $max_routing_layer} break
+}
+exec env SHAPES_DATABASE=$start SHAPES_DEF=[file rootname $start].def SHAPES_NETS=$build/routed.txt SHAPES_LAYERS=$layers SHAPES_OUT=$build/shapes.txt \
+  openroad -python -no_init flow/eco2/shapes.py >@ stdout 2>@ stderr
+
+# EVERY OTHER NET KEPT AS IT IS
+# The router routes again any net whose wiring takes part in a violation. In
+# ECO 1's route, and in this stage's first tries, it changed the wiring of
+# nets that were not routed: 192 clock tree nets (103 of them on M4 and
+# above) and 37 signal nets in run 037's third try, one of which then ran
+# beside the clock trunk's first net. For the route, every net that is not
+# routed becomes a special net whose wires are special wires of the same
+# shapes, patches included, which the router keeps as they are; its own
+# wire is detached and kept, and its global-route guides, which the router
+# would read as a net to route, are removed. After the route the special
+# wires go and the same wire is attached again.
+set tech [ord::get_db_tech]
+set patches [dict create]
+set file [open $build/shapes.txt r]
+foreach line [split [read $file] \n] {
+  if {[lindex $line 0] eq "patch"} {
+    lassign $line kind layer x1 y1 x2 y2 name
+    dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
+  }
+}
+close $file
+set protected {}
+set guides_removed 0
+set it [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} continue
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  $it begin $wire
+  while {[$it getNextPath $path]} {
+    while {[$it getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    }
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+    incr guides_removed
+  }
+  $wire detach
+  $net setSpecial
+  lappend protected [list $net $wire $swire]
+}
+puts "eco2_route: [llength $protected] nets kept as special wires for the route, $guides_removed of their guides removed"
+
 # GLOBAL ROUTE
 # As ECO 1 routed: the same layers and global-route adjustment, the routed
 # nets' wires removed between the incremental global route's start and end.
@@ -85,15 +157,8 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # BLOCKAGES
 # On the layers of the clock tree's routing, every track closer to a clock
 # wire than the extraction's coupling reach is closed to the routed nets,
-# near their guides. The shapes are read from the starting database, whose
+# near their guides. The shapes were read from the starting database, whose
 # wires, apart from the routed nets', are the session's.
-set layers {}
-set on 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getName] eq $min_clock_layer} { set on 1 }
-  if {$on && [$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }
-  if {[$layer getName] eq $max_routing_layer} break
-}
 set file [open $build/guides.txt w]
 set guides 0
 dict for {name net} $routed {
@@ -107,11 +172,8 @@ close $file
 if {$guides == 0} {
   error "eco2_route: the routed nets have no guides"
 }
-exec env SHAPES_DATABASE=$start SHAPES_DEF=[file rootname $start].def SHAPES_NETS=$build/routed.txt SHAPES_LAYERS=$layers SHAPES_OUT=$build/shapes.txt \
-  openroad -python -no_init flow/eco2/shapes.py >@ stdout 2>@ stderr
 exec $::env(PYTHON_EXE) flow/eco2/blockages.py $build/shapes.txt $platform/rcx_patterns.rules $build/guides.txt \
   $build/blockages.txt >@ stdout 2>@ stderr
-set tech [ord::get_db_tech]
 set obstructions {}
 set file [open $build/blockages.txt r]
 # Each blockage is one track wide and takes the layer's minimum width as its
@@ -128,7 +190,7 @@ close $file
 puts "eco2_route: $guides guides, [llength $obstructions] blockages on $layers"
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/eco2_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $build/reports/eco2_route_drc.rpt -verbose 1
 if {![design_is_routed -verbose]} {
   write_db $build/eco2_route_unrouted.odb
   error "eco2_route: unrouted nets after the ECO route"
@@ -142,6 +204,12 @@ if {[file exists $build/reports/eco2_route_drc.rpt]} {
 }
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
+}
+foreach entry $protected {
+  lassign $entry net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
 }
 
 # METAL ONLY

@@ -17,6 +17,8 @@ Writes one line a shape, in database units:
   other LAYER X1 Y1 X2 Y2                   any other wire, via cut enclosure,
                                             special wire, or a block's footprint
   pin LAYER X1 Y1 X2 Y2 NET                 the box of a routed net's pin
+  patch LAYER X1 Y1 X2 Y2 NET               a wire patch of a net that is not
+                                            routed, on any layer
   net X1 Y1 X2 Y2 NET                       the box around a routed net's pins
 A net's type is the database's (CLOCK for the clock tree). The wires of the
 routed nets are left out, since the ECO removes them. Stops on a via or
@@ -158,7 +160,8 @@ for inst in block.getInsts():
 # Patches: in the NETS section, a RECT ( dx1 dy1 dx2 dy2 ) after a point on a
 # layer (after TAPER, TAPERRULE, STYLE or MASK where the DEF gives them). A
 # clock tree net's patches count as its wires; a routed net's go with its
-# wires.
+# wires. Every patch of a net that is not routed is written on any layer too,
+# for the route stage's special wires.
 patch = re.compile(r'(?:NEW|ROUTED|FIXED)\s+(\S+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+|MASK\s+\d+))*\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)')
 in_nets = False
 net_name = None
@@ -183,16 +186,18 @@ with open(os.environ['SHAPES_DEF']) as def_file:
         layer, x, y, dx1, dy1, dx2, dy2 = m.group(1), *map(int, m.groups()[1:])
         if net_name.replace('\\', '') in plain_routed:
             continue
+        net = block.findNet(net_name.replace('\\', ''))
+        if net is None:
+            net = block.findNet(net_name)
+        if net is None:
+            sys.exit(f'shapes: the DEF names net {net_name}, which the database lacks')
+        out.write(f'patch {layer} {x + dx1} {y + dy1} {x + dx2} {y + dy2} {net.getName()}\n')
+        if net.getSigType() == 'CLOCK':
+            put('clock', layer, x + dx1, y + dy1, x + dx2, y + dy2,
+                f'{net.getName()} {clock_spacing(net, tech.findLayer(layer))}')
+        else:
+            put('other', layer, x + dx1, y + dy1, x + dx2, y + dy2)
         if layer in wanted:
-            net = block.findNet(net_name.replace('\\', ''))
-            if net is None:
-                net = block.findNet(net_name)
-            if net is None:
-                sys.exit(f'shapes: the DEF names net {net_name}, which the database lacks')
-            if net.getSigType() == 'CLOCK':
-                put('clock', layer, x + dx1, y + dy1, x + dx2, y + dy2, f'{net.getName()} {clock_spacing(net, tech.findLayer(layer))}')
-            else:
-                put('other', layer, x + dx1, y + dy1, x + dx2, y + dy2)
             patches += 1
 if not in_nets:
     sys.exit('shapes: the DEF has no NETS section')
