@@ -9,6 +9,7 @@ set corners $repair_corners
 source flow/eco1/load.tcl
 source flow/common/eco_pins.tcl
 source flow/eco2/digest.tcl
+source flow/eco2/fix_wires.tcl
 set build $::env(BUILD_DIR)
 set start $::env(ECO2_START)
 file mkdir $build/reports
@@ -82,62 +83,31 @@ exec env SHAPES_DATABASE=$start SHAPES_DEF=[file rootname $start].def SHAPES_NET
 
 # EVERY OTHER NET KEPT AS IT IS
 # The router routes again any net whose wiring takes part in a violation. In
-# ECO 1's route, and in this stage's first tries, it changed the wiring of
-# nets that were not routed: 192 clock tree nets (103 of them on M4 and
-# above) and 37 signal nets in run 037's third try, one of which then ran
-# beside the clock trunk's first net. For the route, every net that is not
-# routed becomes a special net whose wires are special wires of the same
-# shapes, patches included, which the router keeps as they are; its own
-# wire is detached and kept, and its global-route guides, which the router
-# would read as a net to route, are removed. After the route the special
-# wires go and the same wire is attached again.
-set tech [ord::get_db_tech]
-set patches [dict create]
+# ECO 1's route, and in this stage's fifth try, it changed the wiring of nets
+# that were not routed: 192 clock tree nets (103 of them on M4 and above) and
+# 37 signal nets, one of which then ran beside the clock trunk's first net.
+# For the route, every net that is not routed has its wire encoded again with
+# every path FIXED, which the router keeps as it is (flow/eco2/fix_wires.tcl);
+# after the route each is encoded again as ROUTED, its type in ECO 1's
+# database. The patches' offsets come from ECO 1's DEF (flow/eco2/shapes.py).
+set rects [dict create]
 set file [open $build/shapes.txt r]
 foreach line [split [read $file] \n] {
-  if {[lindex $line 0] eq "patch"} {
-    lassign $line kind layer x1 y1 x2 y2 name
-    dict lappend patches $name [list $layer $x1 $y1 $x2 $y2]
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "patch"} {
+    dict lappend rects [lindex $fields 6] [lrange $fields 7 10]
   }
 }
 close $file
-set protected {}
-set guides_removed 0
-set it [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+set kept {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed [$net getName]]} continue
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  $it begin $wire
-  while {[$it getNextPath $path]} {
-    while {[$it getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  if {[dict exists $patches [$net getName]]} {
-    foreach patch [dict get $patches [$net getName]] {
-      lassign $patch layer x1 y1 x2 y2
-      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
-    }
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-    incr guides_removed
-  }
-  $wire detach
-  $net setSpecial
-  lappend protected [list $net $wire $swire]
+  set net_rects {}
+  if {[dict exists $rects [$net getName]]} { set net_rects [dict get $rects [$net getName]] }
+  set_wire_type $net FIXED $net_rects
+  lappend kept [list $net $net_rects]
 }
-puts "eco2_route: [llength $protected] nets kept as special wires for the route, $guides_removed of their guides removed"
+puts "eco2_route: [llength $kept] nets kept with FIXED wires for the route"
 
 # GLOBAL ROUTE
 # As ECO 1 routed: the same layers and global-route adjustment, the routed
@@ -191,11 +161,6 @@ puts "eco2_route: $guides guides, [llength $obstructions] blockages on $layers"
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/eco2_route_drc.rpt -verbose 1
-if {![design_is_routed -verbose]} {
-  write_db $build/eco2_route_unrouted.odb
-  error "eco2_route: unrouted nets after the ECO route"
-}
-check_antennas -report_file $build/reports/eco2_route_antennas.txt
 set markers 0
 if {[file exists $build/reports/eco2_route_drc.rpt]} {
   set drc [open $build/reports/eco2_route_drc.rpt r]
@@ -205,12 +170,18 @@ if {[file exists $build/reports/eco2_route_drc.rpt]} {
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-foreach entry $protected {
-  lassign $entry net wire swire
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  $wire attach $net
+foreach entry $kept {
+  lassign $entry net net_rects
+  set_wire_type $net ROUTED $net_rects
 }
+if {![file exists $build/reports/eco2_route_drc.rpt]} {
+  error "eco2_route: the router wrote no marker report"
+}
+if {![design_is_routed -verbose]} {
+  write_db $build/eco2_route_unrouted.odb
+  error "eco2_route: unrouted nets after the ECO route"
+}
+check_antennas -report_file $build/reports/eco2_route_antennas.txt
 
 # METAL ONLY
 set cells_changed {}
@@ -245,6 +216,9 @@ set list [open $build/changed.txt w]
 puts $list [join [lsort $nets_changed] \n]
 close $list
 set beyond [llength [lmap name $nets_changed {expr {[dict exists $routed $name] ? [continue] : $name}}]]
+if {$beyond} {
+  error "eco2_route: $beyond nets that were not routed changed their routing"
+}
 
 write_db $build/1_route.odb
 set report [open $build/reports/eco2_route.txt w]

@@ -17,8 +17,10 @@ Writes one line a shape, in database units:
   other LAYER X1 Y1 X2 Y2                   any other wire, via cut enclosure,
                                             special wire, or a block's footprint
   pin LAYER X1 Y1 X2 Y2 NET                 the box of a routed net's pin
-  patch LAYER X1 Y1 X2 Y2 NET               a wire patch of a net that is not
-                                            routed, on any layer
+  patch LAYER X1 Y1 X2 Y2 NET DX1 DY1 DX2 DY2
+                                            a wire patch of a net that is not
+                                            routed, on any layer, with its
+                                            offsets, in the wire's order
   net X1 Y1 X2 Y2 NET                       the box around a routed net's pins
 A net's type is the database's (CLOCK for the clock tree). The wires of the
 routed nets are left out, since the ECO removes them. Stops on a via or
@@ -191,7 +193,7 @@ with open(os.environ['SHAPES_DEF']) as def_file:
             net = block.findNet(net_name)
         if net is None:
             sys.exit(f'shapes: the DEF names net {net_name}, which the database lacks')
-        out.write(f'patch {layer} {x + dx1} {y + dy1} {x + dx2} {y + dy2} {net.getName()}\n')
+        out.write(f'patch {layer} {x + dx1} {y + dy1} {x + dx2} {y + dy2} {net.getName()} {dx1} {dy1} {dx2} {dy2}\n')
         if net.getSigType() == 'CLOCK':
             put('clock', layer, x + dx1, y + dy1, x + dx2, y + dy2,
                 f'{net.getName()} {clock_spacing(net, tech.findLayer(layer))}')
