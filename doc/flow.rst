@@ -1540,19 +1540,18 @@ other net left as it was, it changed the routing of 192 clock tree nets
 (103 of them on M4 and above) and of 37 other signal nets, one of which
 (``eco1_q38``) then ran beside the clock trunk's first net at 1.27 fF. ECO
 1's route did the same: 229 clock tree nets differ between release 1.1 and
-ECO 1. For the route, every net that is not routed is therefore made a
-special net whose wires are special wires of the same shapes, its patches
-included (read from ECO 1's DEF, since the database's path iterator leaves
-them out), which the router keeps as they are. Its own wire is detached and
-kept, and its global-route guides, which the router would read as a net to
-route (DRT-0218), are removed. After the route the special wires go and the
-same wire is attached again. The router then writes every instance pin's
-preferred access point back to the database and finds none for the special
-nets' pins, which it did not analyse (DRT-0300); the stage takes that stop
-alone, after the routes and the marker report are written, and checks the
-result itself: every net routed, no marker, no other net's routing changed.
-The kept nets lose their global-route guides and the access points of their
-pins may be left as the router found them; neither is part of the layout.
+ECO 1. For the route, every net that is not routed therefore has its wire
+encoded again, op for op, with every path FIXED, which the router keeps as
+it is (``flow/eco2/fix_wires.tcl``); after the route each is encoded again
+as ROUTED, its type in ECO 1's database. The decoder gives a patch's
+offsets only through output arguments, which Tcl cannot take, so they come
+from ECO 1's DEF in the wire's order; on ECO 1's final database the
+re-encoding left the routing digest of all 20,012 such nets as it was. Two
+earlier tries made those nets special nets with special wires of the same
+shapes: the router read their global-route guides as nets to route
+(DRT-0218), and with the guides removed it routed to no marker but stopped
+before writing its routes, finding no access point for the special nets'
+pins (DRT-0300). The stage stops if any net that was not routed changes.
 
 Which nets
 ----------
