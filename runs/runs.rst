@@ -419,3 +419,25 @@ review or a failing test, named in its commit.
      - 0
      - \-
      - 036_clean_rebuild.rst
+   * - 037
+     - d030be4 to 22fb437, by hand on run 036's files
+     - cluster (ECO 2)
+     - find stage: 100 nets above 0.1 fF to the clock tree; route tries: blockages one nm short of the clock rule's spacing (1,456 markers with clock nets), the router moving 192 clock tree nets and 37 other nets; the last try (FIXED wires) running at landing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 037_eco2_route.rst
+   * - 038
+     - b2baee6, then d030be4 and 90589cc, clean clone
+     - both (with both ECOs)
+     - ``make signoff``: tile built and signed off with ``--release``; released cluster and ECO 1 built; cut off at landing during the cluster sign-offs and ECO 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 038_make_signoff_eco2.rst

@@ -144,6 +144,7 @@ if {$guides == 0} {
 }
 exec $::env(PYTHON_EXE) flow/eco2/blockages.py $build/shapes.txt $platform/rcx_patterns.rules $build/guides.txt \
   $build/blockages.txt >@ stdout 2>@ stderr
+set tech [ord::get_db_tech]
 set obstructions {}
 set file [open $build/blockages.txt r]
 # Each blockage is one track wide and takes the layer's minimum width as its
