@@ -84,7 +84,10 @@ Route tries
    * - 8
      - every net not routed kept with FIXED wires for the route
        (22fb437)
-     - running at landing
+     - stopped before the route on a variable that the change had removed
+   * - 9
+     - the same, fixed (84f4830)
+     - running at landing; no result
 
 Try 5's routed database was extracted by hand (``flow/eco2/extract.tcl``)
 to see where the coupling had gone. The trunk's first net carried 2.665 fF

@@ -420,9 +420,9 @@ review or a failing test, named in its commit.
      - \-
      - 036_clean_rebuild.rst
    * - 037
-     - d030be4 to 22fb437, by hand on run 036's files
+     - d030be4 to 84f4830, by hand on run 036's files
      - cluster (ECO 2)
-     - find stage: 100 nets above 0.1 fF to the clock tree; route tries: blockages one nm short of the clock rule's spacing (1,456 markers with clock nets), the router moving 192 clock tree nets and 37 other nets; the last try (FIXED wires) running at landing
+     - find stage: 100 nets above 0.1 fF to the clock tree; route tries: blockages one nm short of the clock rule's spacing (1,456 markers with clock nets), the router moving 192 clock tree nets and 37 other nets; the ninth try (FIXED wires) running at landing
      - \-
      - \-
      - \-

@@ -161,6 +161,36 @@ Open, and known weaknesses:
   test enable is held at 1, so the shift SDC's reference register is chosen
   among the 61 top registers that it times; sign-off times them all.
 
+## ECO 2 and release 1.3 (in progress)
+
+ECO 2 is to repair, in metal alone, the load that ECO 1 put on the released
+clock tree: the new read-data net eco1_h295 runs beside the tile clock
+trunk's first net and couples 3.36 fF to it, so the tile clock pins arrive
+8.3 ps later at SS than in release 1.1 (run 035). `make eco2`
+(`flow/eco2.mk`, `doc/flow.rst`, ECO 2) finds the nets that ECO 1 routed
+again and that couple to a clock tree net above 0.1 fF in ECO 1's
+extraction (100 nets, run 037), routes them again with the clock tree's
+neighbour tracks closed by blockages and every other net kept as it is, and
+extracts and streams the result. `make eco2-coupling` checks that no ECO net
+couples above the threshold; its fault case (`make eco2-coupling-fault`)
+runs it on ECO 1's extraction. `signoff/ldpc_cluster_eco2.toml` is ECO 2's
+sign-off configuration, and `make signoff` now builds the tile, release
+1.1, ECO 1 and ECO 2 and signs off every configuration with `--release`.
+
+Nothing of ECO 2 is signed off yet, and release 1.3 does not exist:
+
+- Run 037 found the nets and tried the route nine times on run 036's
+  files. The blockages first stood 1 nm too close to the clock wires, and
+  then the router moved 192 clock tree nets and 37 other nets that it was
+  not asked to route; the stage now keeps every other net's wires FIXED
+  for the route. The ninth try was running when the session landed.
+- Run 038, `make signoff` from a clean clone, built and signed off the
+  tile (`--release`, SIGNOFF PASS), built the released cluster and ECO 1,
+  and was cut off during the cluster sign-offs and ECO 2. Its build folder
+  is kept, and a later run can go on from it.
+- Not run on ECO 2's files: its sign-off, the coupling check, the clock
+  report at TT, our own checks and simulations, the hand-off views.
+
 ## Release 1.0
 
 Release 1.0 is commit 49572ac. Its design, constraints and flow
@@ -243,8 +273,8 @@ cluster). The commit, the runs and the ECO's figures:
 Its known weaknesses are the ECO 1 rows of the open items above: eight
 endpoints below the flow's hold margin, the tile clock pins 8.3 ps later at
 SS through a new net's coupling to the clock trunk, and the wrap covered by
-our own bench only. `make signoff` does not run ECO 1; `make
-eco` and its own sign-off configuration do.
+our own bench only. Up to b2baee6 `make signoff` did not run ECO 1; it now
+builds and signs off both ECOs (not yet run to the end, run 038).
 
 ## Checks of our own
 
@@ -272,6 +302,7 @@ fail once on a bad input through its fault target.
 | read-back of the hand-off views (link, pins, obstructions, SPEF annotation, SDC objects) | `make handoff-check` | `make handoff-check-fault` (a pin, an obstruction 2 um short, a SPEF net, an SDC port) |
 | ECO 1: the patched bench and ITERATION_COUNT across its wrap (started near 2^32 through the bench) | `make eco-bench` | `make eco-bench-fault` (a saturating counter; ITERATION_COUNT storing written data, on the patched bench's registers run) |
 | ECO 1: the checks and simulations above on the ECO'd cluster | `make eco-checks eco-sims` | `make eco-checks-fault` (the bad inputs of `own-checks-fault`, made from the ECO'd files), and the simulations' fault cases in `make eco-sims` |
+| ECO 2: no net that ECO 1 or ECO 2 routed couples above 0.1 fF to a clock tree net (`flow/eco2/coupling.py`; a self-test on a three-net SPEF runs in CI) | `make eco2-coupling` | `make eco2-coupling-fault` (ECO 1's extraction, which fails on eco1_h295); not yet run on ECO 2's files |
 
 `make own-checks`, `make own-checks-fault` and `make own-sims` run the
 layout, timing and simulation groups. The netlist simulations use our own
@@ -299,13 +330,15 @@ you like.
 | `make tile-place`, `make cluster-place` | a level from RTL to placement |
 | `make tile-final tile-views` | the tile to GDS, and its views for the cluster |
 | `make cluster-final` | the cluster to GDS, through its ECO and hold stages |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each (recorded in `runs/signoff.csv`), then our own checks and simulations; each step's log is in `build/signoff_logs` |
+| `make signoff` | the tile, release 1.1, ECO 1 and ECO 2 from RTL to GDS, `signoff run --release` on each configuration in `signoff/` (each in `build/signoff/NAME`), then our own checks and simulations on the tile and on ECO 2's cluster; each step's log is in `build/signoff_logs` |
 | `make handoff` | the integration views in `build/handoff` from the final databases, without running a stage (`doc/integration.rst`) |
 | `make handoff-check`, `make handoff-check-fault` | read-back of those views, and its fault cases |
 | `make eco` | ECO 1 on the final cluster of `make signoff` (built first where it is missing): the patched copy, its synthesis and the edit, route, hold and finish stages in `build/eco1` |
 | `make eco-signoff`, or `signoff run signoff/ldpc_cluster_eco1.toml` after `make eco tile-views` | sign-off of the ECO'd cluster against the released one; it reads the tile's typical view, which `make eco` does not build |
 | `make eco-checks`, `make eco-checks-fault`, `make eco-sims`, `make eco-handoff`, `make eco-handoff-check` | our checks and their fault cases, the netlist simulations and the hand-off views of the ECO'd cluster |
 | `signoff run signoff/ldpc_tile.toml --release`, `signoff run signoff/ldpc_cluster.toml --release` | the release bars on the built files |
+| `make eco2`, `make eco2-coupling`, `make eco2-coupling-fault` | ECO 2 on ECO 1's final cluster in `build/eco2` (find, route, extract, stream), and the coupling check with its fault case |
+| `make eco2-sims`, `make eco2-checks`, `make eco2-checks-fault`, `make eco2-clock-typical`, `make eco2-handoff-check`, `make eco2-signoff` | our simulations, checks, TT clock report, hand-off views and sign-off of ECO 2's cluster |
 
 Documents: `doc/spec.rst` (the specification), `doc/interface.rst` (ports,
 registers and resets), `doc/integration.rst` (integration notes for the chip
