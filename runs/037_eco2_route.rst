@@ -87,7 +87,7 @@ Route tries
      - stopped before the route on a variable that the change had removed
    * - 9
      - the same, fixed (84f4830)
-     - running at landing; no result
+     - 1329 markers after the first pass (try 7 with special wires: 519), 953 at half of the second; still running at landing, no result
 
 Try 5's routed database was extracted by hand (``flow/eco2/extract.tcl``)
 to see where the coupling had gone. The trunk's first net carried 2.665 fF
