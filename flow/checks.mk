@@ -85,11 +85,12 @@ own-flat-session-%: own-force
 
 own-force:
 
-# Each session must give its four items (parasitics, edges, setup, hold) and pass them.
+# Each session must give its six items (parasitics, edges, clocks, endpoints,
+# setup, hold) and pass them.
 own-flat-timing: $(OWN_SESSIONS)
 	@for session in func_slow func_fast shift_slow shift_fast; do \
 	  dir=$(OWN)/flat_timing/$$session; \
-	  test "$$(grep -cE '^(PASS|FAIL)  (parasitics|edges|setup|hold) ' $$dir/session.log)" = 4 || { echo "FAIL  $$session: items missing"; exit 1; }; \
+	  test "$$(grep -cE '^(PASS|FAIL)  (parasitics|edges|clocks|endpoints|setup|hold) ' $$dir/session.log)" = 6 || { echo "FAIL  $$session: items missing"; exit 1; }; \
 	done
 	@! grep -h '^FAIL' $(foreach session,func_slow func_fast shift_slow shift_fast,$(OWN)/flat_timing/$(session)/session.log)
 	@echo "own-flat-timing: setup and hold met in both modes at both corners"
@@ -106,6 +107,23 @@ own-flat-timing-fault:
 	grep -E '^FAIL  edges func slow: [1-9][0-9]* loads .*[( ]u_tile3 [1-9][0-9]*[,)]' $(OWN)/flat_timing_fault/session.log
 	! grep -E '^FAIL  edges .*u_tile[0-24-7] ' $(OWN)/flat_timing_fault/session.log
 	$(OWN_MAKE) own-flat-references-fault
+	$(OWN_MAKE) own-flat-icg-fault
+
+# The cluster read with the kit's SEQ views as shipped, whose clock gates pass
+# no rising edge with scan_en held at 1: the shift session at FF must fail on
+# registers without a timed data pin in every tile and at the top.
+.PHONY: own-flat-icg-fault
+own-flat-icg-fault: export KIT_ICG_CONDITION := kept
+own-flat-icg-fault:
+	$(call own_flat_session,$(OWN)/flat_icg_fault,fast,shift,$(OWN_TILE_NETLIST),$(call own_tile_spefs))
+	test "$$(cat $(OWN)/flat_icg_fault/status)" = 1
+	grep -E '^FAIL  clocks shift fast: [1-9][0-9]* of [0-9]+ registers with no timed data pin \(.*top [1-9]' \
+	  $(OWN)/flat_icg_fault/session.log
+	for tile in $(OWN_TILES); do \
+	  grep -qE "^FAIL  clocks shift fast: .*[(, ]$$tile [1-9][0-9]*[,;]" $(OWN)/flat_icg_fault/session.log \
+	    || { echo "own-flat-icg-fault: no untimed register in $$tile"; exit 1; }; \
+	done
+	grep -E '^note: .*SEQ.* read as shipped' $(OWN)/flat_icg_fault/session.log
 
 # The register picks: a session without the tile's view must fail, and a flat
 # session given a register that the netlist does not hold must stop before

@@ -27,15 +27,11 @@ source flow/ldpc_cluster/settings.tcl
 suppress_msg 1212
 
 # LIBERTY
-# The kit's oldest view of each group, as the flow's loader takes it. The SRAM
-# has only its typical view, which the SDC derates by 10%.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set tag [dict get {slow SS fast FF typical TT} $corner]
-foreach flavour $vt_flavours {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]] 0]
-  }
-}
+# The kit's oldest view of each group, as the flow's loader takes it, with
+# clock gates that pass the clock in the shift mode (scripts/kit_timing.tcl).
+# The SRAM has only its typical view, which the SDC derates by 10%.
+source scripts/kit_timing.tcl
+read_kit_liberty $corner $vt_flavours $out/liberty
 read_liberty [lindex $macro_libs 1]
 
 # NETLISTS
@@ -218,13 +214,13 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
     "$split_loads loads that their driver's parasitics do not reach[expr {$split_loads ? " ($split_levels)" : ""}]"
 }
 
-# SLACK
+# CLOCKS, ENDPOINTS AND SLACK
+# Every register must have a data pin that a setup or hold check times, and
+# OpenSTA must count no clock pin without a clock and no endpoint without a
+# constraint; otherwise WNS and TNS would cover only what is timed.
 set started [clock seconds]
-foreach {side check} {max setup min hold} {
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  item [expr {$worst >= 0}] "$check $mode $corner" [format "WNS %.1f ps, TNS %.1f ps" $worst $total]
-}
+judge_timed $mode $corner
+judge_slack $mode $corner
 puts "timed in [expr {[clock seconds] - $started}] s"
 
 close $report

@@ -28,19 +28,16 @@ source flow/ldpc_cluster/settings.tcl
 suppress_msg 1212
 
 # LIBERTY
-# The kit's views as the flat session reads them, the tile's timing view of
-# the same corner and the SRAM's typical view.
-set platform $::env(FLOW_HOME)/platforms/asap7
+# The kit's views as the flat session reads them (scripts/kit_timing.tcl, so
+# that the registers behind clock gates have their clock in the shift mode
+# too and the pick sees them), the tile's timing view of the same corner and
+# the SRAM's typical view.
 if {![dict exists {slow SS fast FF typical TT} $corner]} {
   puts "FAIL  references: unknown corner $corner"
   exit 1
 }
-set tag [dict get {slow SS fast FF typical TT} $corner]
-foreach flavour $vt_flavours {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]] 0]
-  }
-}
+source scripts/kit_timing.tcl
+read_kit_liberty $corner $vt_flavours [file dirname $::env(REFERENCE_OUT)]/liberty_references
 read_liberty $::env(REFERENCE_TILE_LIB)
 read_liberty [lindex $macro_libs 1]
 
