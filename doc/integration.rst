@@ -312,7 +312,8 @@ Clocks
 
 dec_clk and fab_clk may have any phase relation. Every path between them
 passes a handshake or a synchronizer inside the block, so the chip needs no
-timing between the two.
+timing between the two. fab_clk may stop outside fab_rst_n. Decoding goes on,
+and register access and the count copies resume when it runs again.
 
 Insertion delay
 ---------------

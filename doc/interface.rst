@@ -95,17 +95,19 @@ A beat moves when in_valid and in_ready are both 1 at a rising edge of
 dec_clk. A frame is four beats in order, beat b carrying the values of
 variables 64b to 64b + 63. There is no frame marker: the cluster counts beats
 from its last reset, so the first beat taken after dec_rst_n is beat 0 of
-frame 0. in_valid may fall between beats of a frame. in_data is only read when
-a beat moves.
+frame 0. in_valid may fall between beats of a frame. It may also fall before
+its beat moves. in_data is only read when a beat moves.
 
 Channel value bits: bit 2 is the sign (1 for a negative value, which stands
 for the code bit 1), bits 1:0 the magnitude m (0 to 3).
 
-in_ready is driven by a register. It is 0 during dec_rst_n and until the
-configuration has arrived after it (at most 32 dec_clk cycles after the
-release while fab_clk runs), while BIST runs, and whenever the two-entry input
-skid is full. The skid fills when the next frame cannot be dispatched: its tile
-has no free buffer, 128 frames are in the cluster, or CONTROL.ENABLE is 0.
+in_ready is driven by a register. It is 0 only during dec_rst_n and until the
+configuration has arrived after it (at most 32 dec_clk cycles after the later
+release of dec_rst_n and fab_rst_n, while fab_clk runs), for two cycles after
+a BIST start request reaches dec_clk, whether it is then started or refused,
+while BIST runs, and whenever the two-entry input skid is full. The skid fills
+when the next frame cannot be dispatched: its tile has no free buffer, 128
+frames are in the cluster, or CONTROL.ENABLE is 0.
 
 Decisions output
 ----------------
@@ -132,19 +134,21 @@ Throughput
 With out_ready held at 1 and every frame at the cap, each tile takes a frame
 every 36 cycles (32 to decode and 4 to load the next frame into its one
 buffer), so the cluster takes 8 frames every 36 cycles, 56.9 values a cycle,
-in steady state. Frames that converge early take fewer cycles, and the input
-rate then sets the throughput, up to one beat a cycle.
+in steady state. A frame that converges after k updates releases its buffer in
+cycle min(2k + 1, 29), and its tile takes the next frame 7 cycles later, so
+the input rate, at most one beat a cycle, sets the throughput for k up to 12.
 
 Register bus
 ============
 
-The slave is AHB-Lite with zero wait states for accepted transfers. A
-transfer is an address phase with ahb_hsel = 1, ahb_htrans[1] = 1 (NONSEQ or
-SEQ) and ahb_hready = 1. It is accepted when the address is mapped, ahb_hsize
-is 2 (word) and ahb_haddr[1:0] is 0. Any other transfer gets an ERROR response
-and has no effect: ahb_hreadyout = 0 and ahb_hresp = 1 in the first data-phase
+The slave is AHB-Lite with zero wait states for accepted transfers. A transfer
+is an address phase with ahb_hsel = 1, ahb_htrans[1] = 1 (NONSEQ or SEQ) and
+ahb_hready = 1. It is accepted when the address is mapped, ahb_hsize is 2
+(word) and ahb_haddr[1:0] is 0. Any other transfer gets an ERROR response and
+has no effect: ahb_hreadyout = 0 and ahb_hresp = 1 in the first data-phase
 cycle, then ahb_hreadyout = 1 and ahb_hresp = 1. IDLE and BUSY transfers get
-OKAY with no wait.
+OKAY with no wait. Outside its data phases, and during fab_rst_n, the slave
+drives ahb_hreadyout = 1 and ahb_hresp = 0.
 
 A write takes ahb_hwdata at the end of its data phase. Read data is valid in
 the data phase and 0 outside it. A read in the address phase that follows a
@@ -229,22 +233,25 @@ frame with it (R6).
   the end of a write's data phase is decoded with the written value.
 - An earlier frame is decoded with either the old or the new value, the same
   one for the whole frame.
+- A frame never uses an older value than an earlier frame of its tile.
 
 TILE_CLOCK bits only force a tile's clock on. They never stop a tile that has
 work, so no setting can hang the cluster. CONTROL.ENABLE = 0 stops dispatch at
-the next frame boundary; frames already in the cluster finish and leave.
+the next frame boundary; frames already in the cluster finish and leave. A
+write to CONTROL.ENABLE takes effect for every frame whose first beat is taken
+24 or more dec_clk cycles after the end of its data phase.
 
 Counts and status
 -----------------
 
-FRAME_COUNT and FAIL_COUNT count in dec_clk, as each frame's last beat moves on
-out_*, and reach fab_clk over a second handshake loop with STATUS and
-BIST_RESULT. A read returns the value that these registers had at some
-dec_clk edge no more than 20 ns (8 fab_clk cycles) before the read's address
-phase (R5). So after the last frame of a burst has left, a read 8 fab_clk
-cycles later returns the exact counts. The one exception is the first 20 ns
-after fab_rst_n rises, when the fab_clk copy may still hold its reset value,
-so a read returns either 0 or a value from the 20 ns before it.
+FRAME_COUNT and FAIL_COUNT count in dec_clk, as each frame's last beat moves
+on out_*, and reach fab_clk over a second handshake loop with STATUS and
+BIST_RESULT. A read returns a value that these registers held at some time no
+more than 20 ns (8 fab_clk cycles) before the read's address phase begins
+(R5). So after the last frame of a burst has left, a read 8 fab_clk cycles
+later returns the exact counts. The one exception is the first 20 ns after
+fab_rst_n rises, when the fab_clk copy may still hold its reset value, so a
+read returns either 0 or a value from the 20 ns before it.
 
 STATUS.DRAINED is 1 when no frame is in the cluster and the input skid is
 empty. STATUS.CONFIG_LOADED is 1 once the configuration has arrived in dec_clk
@@ -254,14 +261,14 @@ BIST
 ----
 
 Writing 1 to BIST_CONTROL.START requests a run. When the request reaches
-dec_clk:
+dec_clk, at most 24 dec_clk cycles after the end of the write's data phase:
 
 - If the cluster is drained and BIST is not running, BIST starts: BUSY = 1,
-  DONE = 0, REFUSED = 0, and in_ready stays 0 until it ends. At the end,
-  BUSY = 0, DONE = 1, and PASS = 1 if no read miscompared. Otherwise PASS = 0
-  and FAIL_BANK, FAIL_ADDRESS and FAIL_BACKGROUND give the first miscompare.
-  When both banks miscompare on the same read, FAIL_BANK is 0. The FAIL
-  fields are undefined when PASS = 1.
+  DONE = 0, PASS = 0, REFUSED = 0, and in_ready stays 0 until it ends. At the
+  end, BUSY = 0, DONE = 1, and PASS = 1 if no read miscompared. Otherwise
+  PASS = 0 and FAIL_BANK, FAIL_ADDRESS and FAIL_BACKGROUND give the first
+  miscompare. When both banks miscompare on the same read, FAIL_BANK is 0. The
+  FAIL fields are undefined when PASS = 1.
 - If the cluster is not drained, the request is refused: REFUSED = 1, and BUSY,
   DONE, PASS and the banks are unchanged.
 - A request while BIST runs is ignored.
@@ -269,7 +276,7 @@ dec_clk:
 A run takes 2,560 dec_clk cycles of March operations (four backgrounds of
 640). BUSY is 1 for 2,561 cycles and in_ready is 0 for 2,563. Frames offered
 meanwhile wait at in_*. A write of 0 to START does nothing. A START written
-after dec_rst_n and before STATUS.CONFIG_LOADED is 1 is lost, so software
+after dec_rst_n and before STATUS.CONFIG_LOADED is 1 may be lost, so software
 waits for CONFIG_LOADED before it starts BIST.
 
 Resets
@@ -291,15 +298,19 @@ Resets
        before the logic behind them enters reset. in_ready stays 0 until the
        configuration has arrived after the release.
      - Register values are kept. The crossings recover by themselves; the
-       configuration arrives again without a write. Count reads return values
-       from after the reset within 8 fab_clk cycles of its release.
+       configuration arrives again without a write. A START that has not been
+       started or refused when dec_rst_n falls is lost. Count reads return
+       values from after the reset within 8 fab_clk cycles of its release.
    * - fab_rst_n alone
      - Registers take their reset values. A transfer whose address phase is in
        the first fab_clk cycle after release is taken.
      - Decoding goes on. Frames whose first beat is taken 24 or more dec_clk
        cycles after the release use the reset configuration. A BIST run that
        is going on completes, and its result can be read afterwards. A start
-       request lost to the reset is not carried out.
+       request lost to the reset is not carried out. A write whose data phase
+       ends less than 24 dec_clk cycles before fab_rst_n falls may be lost,
+       and frames up to 24 cycles after the release may then use the value
+       from before it.
    * - both
      - As above, in any order and overlap.
      -
