@@ -70,7 +70,8 @@ $(HANDOFF)/ldpc_cluster.lef: $(HANDOFF)/ldpc_cluster_slow.lib ;
 # CONSTRAINTS
 # One session a mode, with all three corners loaded.
 $(HANDOFF)/ldpc_cluster_%.sdc: $(call handoff_stamps,$(HANDOFF_CLUSTER)/final.odb $(HANDOFF_CLUSTER)/final.spef \
-    $(HANDOFF_TILE_LIBS) flow/handoff/sdc.tcl flow/ldpc_cluster/clock_report.tcl $(HANDOFF_SOURCES))
+    $(HANDOFF_TILE_LIBS) flow/handoff/sdc.tcl flow/ldpc_cluster/clock_report.tcl scripts/kit_timing.tcl \
+    scripts/icg_liberty.py $(HANDOFF_SOURCES))
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_MODE=$* $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/sdc_$*.log flow/handoff/sdc.tcl
 

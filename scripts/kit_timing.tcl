@@ -1,36 +1,48 @@
-# Procedures that the flat timing session, the register pick and their test
-# share: the kit's Liberty as the sessions read it, and the two items that
+# Procedures that the flat timing session, the register pick, the hand-off
+# SDC and their test share: the kit's Liberty as the sessions read it, and the two items that
 # judge whether every register and endpoint is timed at all.
 
-# READ_KIT_LIBERTY CORNER FLAVOURS FOLDER
-# Reads the kit's oldest view of each group at the corner, in each Vt flavour,
-# as the flow's loader takes them. Each SEQ view is read as the copy that
-# scripts/icg_liberty.py writes into FOLDER, whose clock gates pass the clock
-# with SE or ENA held at 1 (in the shipped view they pass no rising edge then,
-# so that every register behind a gate has no clock in the shift mode).
-# KIT_ICG_CONDITION=kept reads the SEQ views as shipped; only the fault cases
-# set it.
+# READ_KIT_LIBERTY CORNERS FLAVOURS FOLDER
+# Reads the kit's oldest view of each group at each corner, in each Vt
+# flavour, as the flow's loader takes them; with more than one corner named,
+# the corners are defined and each view is read for its own. Each SEQ view is
+# read as the copy that scripts/icg_liberty.py writes into FOLDER, whose clock
+# gates pass the clock with SE or ENA held at 1 (in the shipped view they pass
+# no rising edge then, so that every register behind a gate has no clock in
+# the shift mode). KIT_ICG_CONDITION=kept reads the SEQ views as shipped; only
+# the fault cases set it.
 set kit_timing_folder [file dirname [file normalize [info script]]]
-proc read_kit_liberty {corner flavours folder} {
+proc read_kit_liberty {corners flavours folder} {
   set platform $::env(FLOW_HOME)/platforms/asap7
-  if {![dict exists {slow SS fast FF typical TT} $corner]} {
-    error "unknown corner $corner"
+  foreach corner $corners {
+    if {![dict exists {slow SS fast FF typical TT} $corner]} {
+      error "unknown corner $corner"
+    }
   }
-  set tag [dict get {slow SS fast FF typical TT} $corner]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   set kept [expr {[info exists ::env(KIT_ICG_CONDITION)] && $::env(KIT_ICG_CONDITION) eq "kept"}]
   file mkdir $folder
-  foreach flavour $flavours {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]]
-      set view [lindex $views 0]
-      if {$group eq "SEQ" && !$kept} {
-        set copy $folder/[file rootname [file tail [string map {.gz {}} $view]]]_icg.lib
-        puts [exec python3 $::kit_timing_folder/icg_liberty.py $view $copy]
-        set view $copy
-      } elseif {$group eq "SEQ"} {
-        puts "note: $view read as shipped (KIT_ICG_CONDITION=kept)"
+  foreach corner $corners {
+    set tag [dict get {slow SS fast FF typical TT} $corner]
+    foreach flavour $flavours {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]]
+        set view [lindex $views 0]
+        if {$group eq "SEQ" && !$kept} {
+          set copy $folder/[file rootname [file tail [string map {.gz {}} $view]]]_icg.lib
+          puts [exec python3 $::kit_timing_folder/icg_liberty.py $view $copy]
+          set view $copy
+        } elseif {$group eq "SEQ"} {
+          puts "note: $view read as shipped (KIT_ICG_CONDITION=kept)"
+        }
+        if {[llength $corners] > 1} {
+          read_liberty -corner $corner $view
+        } else {
+          read_liberty $view
+        }
       }
-      read_liberty $view
     }
   }
 }

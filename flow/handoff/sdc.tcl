@@ -1,7 +1,14 @@
 # Usage: HANDOFF_MODE=func|shift HANDOFF_CLUSTER=DIR HANDOFF_DIR=DIR openroad -no_init -exit flow/handoff/sdc.tcl
 source flow/ldpc_cluster/settings.tcl
-set corners {slow typical fast}
+# The flow's loader gives the LEF and its procedures; the kit's Liberty is
+# read as the flat timing session reads it (scripts/kit_timing.tcl), so that
+# in the shift mode the registers behind clock gates have their clock and the
+# register pick sees them.
+set corners {}
 source flow/common/load.tcl
+set corners {slow typical fast}
+source scripts/kit_timing.tcl
+read_kit_liberty $corners $vt_flavours $::env(HANDOFF_WORK)/liberty_$::env(HANDOFF_MODE)
 source flow/ldpc_cluster/clock_report.tcl
 set mode $::env(HANDOFF_MODE)
 set cluster $::env(HANDOFF_CLUSTER)
