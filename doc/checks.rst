@@ -105,12 +105,37 @@ and the top's node on the tile's pin are the same hierarchical pin, so the two
 parts meet there. The script stops on any line it does not understand.
 
 There is one sta session for each mode (func, shift) and corner (SS, FF), with
-the kit's libraries as the flow loads them and the SRAM's typical view. A
-session judges four items:
+the kit's libraries as the flow loads them and the SRAM's typical view. The
+kit's clock gates (ICG cells) put the condition ``(ENA) + (!ENA * SE)`` on
+their CLK to GCLK fall arc, beside an arc without a condition. With scan_en
+held at 1, OpenSTA takes the conditional arc as the one that applies and
+disables the other as its default, so no rising edge would pass any gate and
+every register behind one would have no clock. Each session therefore reads
+the SEQ views as run-time copies without that condition on the timing arc
+(``scripts/icg_liberty.py``, read by ``scripts/kit_timing.tcl``); the power
+groups keep theirs. The register pick below and the hand-off SDC read the
+same copies. A session judges six items:
 
 - parasitics: no driver with loads may lack parasitics
 - edges: no load may lie outside its driver's network
+- clocks: every register has a data pin with a finite setup or hold slack
+- endpoints: OpenSTA's ``check_setup`` counts no register clock pin without
+  a clock and no endpoint without a constraint, and gives no line that the
+  session does not read
 - setup and hold: WNS and TNS, failing on a negative slack
+
+WNS and TNS cover only what is timed, so the clocks and endpoints items keep
+a session from passing on registers that it does not time.
+``tests/flat_timing/run.sh`` (in CI) runs the items on four cells in the
+shift mode at FF: a clock gate with SE on scan_en drives two scan flops
+through three buffers, scan_in enters the first flop's SI and the second
+drives scan_out. With the copies, hold fails at -61.9 ps on the first flop's
+SI; with the views as shipped, hold shows +6.1 ps on the gate's enable alone,
+and the clocks item (2 of 2 registers) and the endpoints item (last/SI and
+scan_out) fail; with 100 ps of minimum input delay on scan_in and d every
+item passes. ``own-flat-icg-fault`` runs the cluster's shift session at FF
+with the views as shipped and must fail on the clocks item at the top and in
+every tile.
 
 The CTS dummy loads, whose outputs drive nothing, are counted and not judged.
 
@@ -153,9 +178,11 @@ The SRAM clock pins are listed with their offset from the mean and are not
 judged. Each of the three corners must come in exactly one arrivals file, or
 the check fails on its inputs. The typical session is run for its arrivals.
 Its setup and hold items are printed in its log and are not part of
-``own-flat-timing``, which judges SS and FF. The shift sessions are not used,
-because their clock paths are those of the functional mode with every gate
-open.
+``own-flat-timing``, which judges SS and FF. The shift sessions' arrivals are
+not used: with the clock gates read as above, every gate passes its clock in
+the shift mode through the arcs of the functional mode, and the arrivals of
+both modes were equal to 0.0 ps at SS and FF on the files of releases 1.1 and
+1.2 (run 039).
 
 The constraints set no ``set_max_transition -clock_path``, so no clock-path
 slew limit applies, and the check prints that line. It fails if either
@@ -221,7 +248,10 @@ which run 030 did not rebuild, with the peak workload's activity from the
 simulation of that cluster's netlist (418 of 1,054,800 pins unannotated,
 netlist simulations document, Power ratios). Every check passed. Run 029 gave
 the same figures. The tile's ``final.v`` is that of runs 012, 016, 020 and
-024.
+024. Run 039 ran the four flat sessions again, with every register timed, on
+a clean rebuild of the same layout (``make eco``, whose stage figures equal
+run 027's): the functional figures were run 030's, and the shift and the
+clocks and endpoints rows below are run 039's.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +269,14 @@ the same figures. The tile's ``final.v`` is that of runs 012, 016, 020 and
      - setup +181.4 ps, hold +8.2 ps (sign-off's figure)
      - at least 0 ps
    * - flat timing, shift, SS and FF
-     - setup +416.5 and +461.3 ps, hold +58.7 and +11.9 ps
+     - setup +416.5 and +461.3 ps, hold +31.8 and +8.2 ps (run 039 on the
+       same files, every register timed; hold at FF on
+       ``u_ahb_regs.seed[9]``, behind a clock gate)
      - at least 0 ps
+   * - clocks and endpoints, every session (run 039)
+     - 25,116 of 25,116 registers with a timed data pin; no clock pin
+       without a clock and no unconstrained endpoint
+     - none untimed
    * - flat timing, func, TT (printed, not judged)
      - setup +125.5 ps, hold +16.0 ps
      -

@@ -731,21 +731,25 @@ the same session and writes them over the model's values.
      - 82.2 to 106.8 ps
 
 In each SDC file the port budgets count from a named register, the one
-nearest the mean arrival of its clock at SS, TT and FF together:
+nearest the mean arrival of its clock at SS, TT and FF together. The script
+reads the kit's clock gates so that they pass the clock with scan_en held at
+1, so the shift mode's pick sees every register and names the functional
+mode's:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - dec_clk (run 027)
-     - fab_clk (run 027)
-   * - func
+   * - Files
+     - dec_clk, both modes
+     - fab_clk, both modes
+   * - release 1.1 (run 039)
      - ``g_bank[1].u_collector.g_quarter[1].quarter_data[59]$_DFF_P_/CLK``,
        within 0.6 ps of the mean
      - ``u_ahb_regs.seed[7]$_SDFF_PN0_/CLK``, within 0.2 ps
-   * - shift
-     - ``tile_clock_enable[5]$_SDFF_PP1_/CLK``, within 6.7 ps
-     - ``u_status_crossing.dest_fresh$_SDFFE_PN0P_/CLK``, within 0.0 ps
+   * - release 1.2 (run 039)
+     - ``g_bank[1].u_collector.g_quarter[1].quarter_data[43]$_DFF_P_/CLK``,
+       within 0.7 ps of the mean
+     - ``u_ahb_regs.seed[18]$_SDFF_PN0_/CLK``, within 0.1 ps
 
 What the chip supplies
 ======================
@@ -770,6 +774,12 @@ Open items
   the hand-off SDC does, but on our own extraction. At SS its dec_clk register
   and sign-off's lie 0.5 ps apart (run 029). Flat hold at FF and sign-off
   agree (+8.2 ps).
+- The shift SDCs handed over with releases 1.1 and 1.2 were written before
+  that reading of the clock gates and count from ``tile_clock_enable[5]``
+  (dec_clk, 6.7 ps from the mean of the top's few ungated registers) and
+  ``u_status_crossing.dest_fresh`` (fab_clk). ``make handoff`` and ``make
+  eco-handoff`` now write the registers above; the views handed over have
+  not been replaced.
 - None of the hand-off views has been read by a chip flow. The Liberty arcs
   have not been compared with flat timing of the netlists and their SPEF, and
   no Liberty file of the shift mode is written.

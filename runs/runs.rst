@@ -441,3 +441,14 @@ review or a failing test, named in its commit.
      - \-
      - \-
      - 038_make_signoff_eco2.rst
+   * - 039
+     - 31b3ea9 (build), d9c89b2 to 15a4d40 (sessions), clean clone
+     - both (releases 1.1 and 1.2)
+     - ``make eco`` from an empty build (figures of runs 027, 032 and 036); flat sessions again with every register timed: all six items pass in both modes on both releases, shift hold +31.8 / +8.2 ps (1.1) and +31.4 / +7.4 ps (1.2) at SS / FF; hand-off SDCs' shift picks
+     - +24.5
+     - 0
+     - +7.4
+     - \-
+     - 0
+     - \-
+     - 039_flat_shift_timing.rst

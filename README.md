@@ -75,13 +75,17 @@ Closed:
   router could not reach from their old wiring (`doc/flow.rst`, ECO
   routing; run 023 found the cause in the router). The hold stage repairs
   slew on the routed wires.
-- Flat timing across the hierarchy passes at SS and FF in both modes (run
-  030). Our flat session now counts the port budgets from the registers that
-  the constraints pick with the tiles as hardened blocks, as sign-off and
-  the hand-off SDC do. In run 027 it took the mean over every register inside
-  the tiles too and failed setup at SS by 4.8 ps on in_valid (run 029
-  record). Flat setup at SS is now +9.8 ps, on the tile's own worst path, and
-  flat hold at FF +8.2 ps, sign-off's figure.
+- Flat timing across the hierarchy passes at SS and FF in both modes, and
+  every session times every register: each fails on a register without a
+  timed data pin or an endpoint without a constraint, and the sessions read
+  the kit's clock gates so that they pass the clock with scan_en held at 1
+  (run 039, on the files of releases 1.1 and 1.2; `doc/checks.rst`, Flat
+  timing). The port budgets count from the registers that the constraints
+  pick with the tiles as hardened blocks, as sign-off and the hand-off SDC
+  do. On release 1.2's files the functional mode gives setup +9.8 ps at SS,
+  on the tile's own worst path, and hold +7.4 ps at FF, sign-off's figure;
+  the shift mode gives setup +417.3 and +461.7 ps and hold +31.4 and +7.4
+  ps at SS and FF.
 - Hold between the tiles and the top: the tile's fast view gives each
   output's earliest clock-to-output, where `write_timing_model` wrote the
   latest (4.8 to 8.5 ps later), and our flat timing check joins the
@@ -157,9 +161,14 @@ Open, and known weaknesses:
   clock tree paths, so `make handoff` measures them in the same session and
   writes them over the tool's values. No chip flow has read the hand-off
   views.
-- In shift mode OpenSTA passes no rising edge through a clock gate whose
-  test enable is held at 1, so the shift SDC's reference register is chosen
-  among the 61 top registers that it times; sign-off times them all.
+- The hand-off SDCs of releases 1.1 and 1.2 as handed over count the shift
+  mode's port budgets from registers picked among the top's few ungated
+  registers (dec_clk from `tile_clock_enable[5]`, 6.7 ps from their mean;
+  with the gates as shipped, 68 of 25,116 registers are timed, run 039),
+  because the kit's clock gates passed no rising edge in OpenSTA with
+  scan_en at 1. `make handoff` now writes the functional mode's registers
+  into the shift SDC too (run 039); the views handed over have not been
+  written again.
 
 ## ECO 2 and release 1.3 (in progress)
 
@@ -287,7 +296,7 @@ fail once on a bad input through its fault target.
 | four-state control outputs after reset | `make xcheck` | `make xcheck-fault` (in_ready's reset removed) |
 | floorplan and scan targets of the placed tile | `make check-floorplan` | `make check-floorplan-fault` (pins moved north) |
 | flow stage checks (unconstrained endpoint, unmatched constraint, illegal macro, open supply) | `make tile-place` | cases recorded in `doc/flow.rst` |
-| flat timing across the hierarchy (sta, both netlists, SPEF by -path, nets across the tile edges joined into one network, port budgets from the registers picked with the tiles as hardened blocks) | `make own-flat-timing` | `make own-flat-timing-fault` (a tile without SPEF fails on parasitics and on loads its driver's network does not reach; a missing tile view and an unknown register fail the register pick) |
+| flat timing across the hierarchy (sta, both netlists, SPEF by -path, nets across the tile edges joined into one network, port budgets from the registers picked with the tiles as hardened blocks, every register and endpoint timed) | `make own-flat-timing` | `make own-flat-timing-fault` (a tile without SPEF fails on parasitics and on loads its driver's network does not reach; a missing tile view and an unknown register fail the register pick; the kit's clock gates as shipped fail the shift session at FF on untimed registers); `tests/flat_timing/run.sh` in CI (four cells behind a clock gate: a shift hold miss is seen, and with the gates as shipped the register and endpoint items fail) |
 | skew in each tile and across the cluster, at SS, TT and FF | `make own-skew` | `make own-skew-fault` (a delay cell in a tile's clock tree; two corners missing) |
 | SLVT share per level and for the cluster | `make own-slvt` | `make own-slvt-fault` (an all-SLVT tile) |
 | layout targets of the routed levels | `make own-layout` | `make own-layout-fault` (a tile moved 20 um, a wire on M7) |
