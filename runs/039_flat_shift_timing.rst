@@ -166,3 +166,10 @@ Not run here: ``make own-checks`` as a whole (skew, SLVT, layout and drop
 on these files; their inputs are the functional sessions, whose figures are
 unchanged), the simulations, the sign-off command, and ``make
 handoff-check``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 5267d25 with an empty HOME at THREADS=8:
+22 of 22 steps passed in 11 minutes, the new four-cell test among
+them (6 s).
